@@ -19,12 +19,14 @@ CLOCK_PERIOD_PS := 1250
 SYNTH_VT ?= LVT
 CLOCK_GATE_MIN_FLOPS ?= 4
 
-# Floorplan: 54% of the core. The first placed run grew the scan netlist's cell area by 0.0%
-# (repair removed as many synthesis buffers as it added), hence no placement growth.
+# Floorplan. The outline was sized at 54% of the core in run 005 and is fixed since RTL freeze,
+# so a later netlist keeps the die and its utilization is reported against it. The first placed
+# run grew the scan netlist's cell area by 0.0% (repair removed as many synthesis buffers as it
+# added), hence no placement growth.
 UTILIZATION ?= 0.54
 PLACE_GROWTH ?= 0.0
 PLACE_DENSITY ?= 0.60
-DIE_AREA ?=
+DIE_AREA ?= 222.534 139.050
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 RTL_INCLUDES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) inc)

@@ -65,6 +65,15 @@ techmap -map $out/clock_gate_map.v t:xde_clock_gate
 select -assert-none t:xde_clock_gate
 hierarchy -top $top
 
+# Arrays of registers are mapped to flops word by word before generic synthesis, so that each
+# flop keeps the RTL's element and bit (stage1[n][b] of the max tree). Left to synth, the
+# memory passes first merged the words that are written together into one wide word, and the
+# flops came out as stage1[0][0] to stage1[0][245].
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
 synth -top $top -flatten -run :fine
 memory_map

@@ -72,3 +72,8 @@ min = 0.875
 figure = "bench_band_bases"
 min = 486.4
 max = 537.6
+
+# Outline fixed at RTL freeze: 222.534 x 139.050 um, 1.6:1, from 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 30944
