@@ -104,6 +104,7 @@ early: $(BUILD_DIR)/place.odb
 
 # clock tree, routing, finishing and views
 include flow/backend.mk
+include flow/handoff.mk
 
 # scan shift and four-state simulations
 include flow/checks.mk

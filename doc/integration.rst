@@ -13,18 +13,32 @@ Clocks
 outside the block, with rising edges aligned, and enters on its own pin. The
 block times every path between the two as a single-cycle path at the core
 period. The chip must keep the skew between the two clocks at the block's pins
-within 25 ps either way. The constraints add those 25 ps to the setup and hold
-uncertainty of every path between the clocks, on top of the 40 ps setup and
-8 ps hold uncertainty of each clock.
+within 25 ps either way, at every corner. The constraints add those 25 ps to
+the setup and hold uncertainty of every path between the clocks, on top of the
+40 ps setup and 8 ps hold uncertainty of each clock.
 
 In scan shift both clocks run at 10 ns, in phase.
+
+The two clock trees inside the block are balanced to about the same mean
+arrival at their registers, so the chip needs no offset between the clocks at
+the pins. The Liberty views give each clock pin the earliest and the latest
+arrival at the registers (its min and max clock tree paths), and the port
+budgets count from the mean. The chip's clock tree should treat each clock pin
+as a sink that already has this latency. The trees are those of run 007,
+which run 010 routed again without rebuilding them.
+
+===========  =======================  =======================  ============
+Clock        Mean latency at SS       Mean latency at FF       Run
+===========  =======================  =======================  ============
+core_clk     392 ps (spread 78 ps)    242 ps (spread 47 ps)    run 007
+ctl_clk      400 ps                   not recorded             run 007
+===========  =======================  =======================  ============
 
 Port timing
 -----------
 
 The budgets are counted from the mean arrival of the clock at the block's
-registers, so the chip's clock tree should deliver each clock to the pin with
-the latency that the block's Liberty view gives.
+registers, the latency given above.
 
 =====================  =====================================  ====================
 Ports                  Budget in func (outside the block)     Clock
@@ -37,6 +51,33 @@ resets, scan           half the clock period                  their own clock
 
 Every input is assumed driven by a BUFx2_ASAP7_75t_L and every output loaded
 with 5 fF. In shift every port is held to 40% of the 10 ns shift period.
+
+Resets
+------
+
+Both resets are synchronous and active low, each sampled by its own clock and
+registered once at its pin (interface document, section Resets). A reset
+therefore acts only while its clock runs, and the chip must keep both clocks
+running whenever a reset is low. Note that no flop of the block has an
+asynchronous reset, so the block holds unknown values from power-up until
+each domain has seen its reset.
+
+At power-up, and after every scan test, the chip must assert both resets
+together, hold them for at least ten ``core_clk`` cycles (five ``ctl_clk``
+cycles) and release them in the same cycle, as the testbench does at
+power-up. The control domain must have been reset before the core leaves its
+reset, because the core copies the committed parameter set in every idle
+cycle and would otherwise start extending with an unknown set.
+
+Once both domains are running, either reset can be applied alone at any
+time:
+
+- ``ctl_rst_n`` alone returns the staged and committed parameter sets to their
+  reset values and drops any AXI4-Lite transaction in progress. The core
+  domain carries on.
+- ``core_rst_n`` alone drops every seed and result in the core and leaves the
+  register port untouched. The dispatcher has a duty after it, described
+  below.
 
 Seed stream and core reset
 --------------------------
@@ -60,21 +101,117 @@ least the second cycle after it rises.
 Pins
 ----
 
-All wide pins are on the north edge, in the dispatcher's order from the west
-corner: ``seed_data[0]`` to ``seed_data[255]``, ``seed_valid``, ``seed_ready``,
-``res_data[0]`` to ``res_data[127]``, ``res_valid``, ``res_ready``. The AXI4-Lite
-port, clocks, resets and scan ports are on the west edge. The south and east
-edges abut neighbours and carry no pins.
+The die is 222.534 x 139.05 um. All wide pins are on the north edge, in the
+dispatcher's order from the west corner: ``seed_data[0]`` to
+``seed_data[255]``, ``seed_valid``, ``seed_ready``, ``res_data[0]`` to
+``res_data[127]``, ``res_valid``, ``res_ready``. The AXI4-Lite port (by channel,
+AW, W, B, AR and R), clocks, resets and scan ports follow each other on the
+west edge from the north corner. The south and east edges abut neighbours and
+carry no pins.
+
+=====  =====  =====  ==============================  ==========================
+Edge   Pins   Layer  Centres                         Pitch
+=====  =====  =====  ==============================  ==========================
+north  388    M5     x = 4.044 to 208.380 um         0.528 um (11 M5 tracks)
+west   127    M4     y = 135.036 down to 8.028 um    1.008 um (21 M4 tracks)
+=====  =====  =====  ==============================  ==========================
+
+Each pin is a 0.024 x 0.288 um shape reaching in from the die edge. The exact
+place of every pin is in the pin table of the hand-off (``xde_pin_order.txt``),
+one row a pin with its edge, index along the edge, name, layer and centre. The
+floorplan writes the table as it places the pins, and the floorplan check
+fails if the table and the placed database differ in any pin.
 
 Power
 -----
 
 The block's grid has M1 and M2 rails, M5 and M6 straps (tighter over both
 memory rows) and M7 straps. M8 and M9 straps on the chip grid's pitch are part
-of the block and join the chip's straps. Signals stay on M1 to M7.
+of the block and join the chip's straps. They are 1.6 um wide, M8 running east
+to west and M9 north to south, both to the die edge. On both layers the VSS
+straps are centred 4.16 um plus a multiple of 10 um from the south-west corner
+and the VDD straps 5 um further on. In the LEF these straps are the ports of
+``VDD`` and ``VSS``, while M1 to M7 are blocked over the whole block. Signals
+stay on M1 to M7.
+
+Over the block, M8 and M9 hold only these straps, so the chip's own straps
+must not cross the block anywhere else. The die is not a multiple of 10 um in
+either direction, so copies abutted along their south and east edges do not
+share one 10 um grid. Across a shared edge the straps of the two copies meet
+end to end (M8 across an east edge, M9 across a south edge), but those
+parallel to the edge are off the neighbour's 10 um grid, by 2.534 um for a
+copy to the east and 0.95 um for one to the south.
 
 Static IR drop is analysed with this feed assumption: each rail is fed at the
 bump footprints, 16 um pads on a 50 um pitch per rail, each feeding the M9
 straps under it, and every memory draws 2.5 mW, all twelve counted as active.
-The chip's own drop down to the bumps adds to the block's, so the chip must
-share out the 2% limit between the levels.
+The VDD pads are centred 12.5 um in from the block's south-west corner and the
+VSS pads 25 um further in both directions. A copy whose bumps sit elsewhere
+has a different drop and must be analysed again.
+
+The limit is 2% of the 0.7 V supply per rail, from the bumps to the cells. Run
+010 gives the block 1.86% on VDD and 3.35% on VSS at 70.2 mW. VSS is over the
+limit, worst along the south edge below the first row of VSS bumps, and the
+block's grid still needs strengthening there. The chip's own drop down to the
+bumps adds to the block's, so the chip must share out the 2% limit between
+the levels. With the present grid this leaves the chip 0.14% on VDD and
+nothing on VSS.
+
+Estimated figures
+-----------------
+
+The fakeram_256x64 memories have only a typical Liberty view. Every corner
+times them by it, with their cell delays derated by 10% instead of the 5% of
+the other cells, and the power analysis gives each memory a planned 2.5 mW in
+place of its Liberty power. The figures below rest on these assumptions and
+are estimates wherever a memory is involved.
+
+==================================  ==========  ===============================================
+Figure                              Run         Depends on the memory model through
+==================================  ==========  ===============================================
+setup slack +27.7 ps at SS          run 010     paths into and out of the memories
+hold slack +3.2 ps at FF            run 010     paths into and out of the memories
+power 70.2 mW                       run 010     12 x 2.5 mW planned, not modelled
+IR drop VDD 1.86%, VSS 3.35%        run 010     the power above
+Liberty views at SS and FF          hand-off    memory timing from the typical view
+==================================  ==========  ===============================================
+
+Hand-off views
+--------------
+
+The hand-off is built from the final database by::
+
+    make handoff
+
+which makes whatever views are out of date through the flow's own rules,
+collects them in ``build/xde/handoff`` and writes a manifest. It takes the
+sign-off report from ``build/signoff/xde`` and refuses one whose run did not
+read this layout, so ``make signoff`` must have run on the same database. It
+also fails if any file is missing or empty, if the supply pins of the LEF are
+not the M8 and M9 straps, or if its blockages are on other metal layers than
+M1 to M7.
+
+==============================================  ================================================================
+File                                            Contents
+==============================================  ================================================================
+``xde.gds``                                     routed and filled layout
+``xde.lef``                                     abstract with signal pins, ``VDD`` and ``VSS`` on the M8 and M9
+                                                straps, and blockages on M1 to M7
+``xde_SS.lib``, ``xde_TT.lib``, ``xde_FF.lib``  timing model of each corner in mode ``func``, from the extracted
+                                                database with propagated clocks and without the port drivers
+``xde.v``                                       netlist with scan, without fill and taps
+``xde_scan_chains.txt``                         the eight chains in shift order, each with its clock port
+``xde.spef``                                    parasitics of the final database
+``xde.sdc``                                     constraints of both modes, mode ``func`` unless set
+``xde_func.sdc``, ``xde_shift.sdc``             one mode each, setting the mode before reading ``xde.sdc``
+``xde_pin_order.txt``                           pin table
+``kit_setup.sh``                                the script that builds the run-time ASAP7 kit the views use
+``signoff/report.json``                         verdict, figures and checks of the sign-off run of this layout
+``MANIFEST.json``                               SHA-256 of every file, the commit and whether the work tree
+                                                was clean, and the run's verdict line and date
+==============================================  ================================================================
+
+The constraints count the port budgets from the mean clock arrival of the
+block's own trees, with procedures that they source from the sign-off tool.
+They are meant for timing the block's netlist with its SPEF. The chip times
+the block by its Liberty views.

@@ -1,6 +1,6 @@
 # Hand-off views of the final database. VIEW_CORNER names the one corner whose Liberty this
-# session writes. Left empty, the session writes the corner-free views instead: LEF abstract,
-# netlist, scan chains and SPEF (the finishing stage's extraction).
+# session writes. Left empty, the session writes the corner-free views instead: netlist, scan
+# chains, SPEF (the finishing stage's extraction) and LEF abstract.
 source flow/common.tcl
 set ::clock_tree_built 1
 set views $build/views
@@ -10,7 +10,6 @@ set corner $::env(VIEW_CORNER)
 read_db $build/final.odb
 
 if {$corner eq ""} {
-    write_abstract_lef -bloat_occupied_layers $views/$top.lef
     write_verilog -remove_cells {FILLER* TAPCELL*} $views/$top.v
 
     # Scan chains, traced from each scan_in through the SI pins in shift order, each with the
@@ -62,6 +61,40 @@ if {$corner eq ""} {
     close $chains
 
     file copy -force $build/final.spef $views/$top.spef
+
+    # LEF abstract. The chip joins its own M8 and M9 straps to the block's, so those straps
+    # become the ports of VDD and VSS in place of the edge stubs that pdngen left. The abstract
+    # writer blocks every layer that holds a special wire or a via onto it, so the M8 and M9
+    # shapes and the vias up to them are taken off the special wiring first (in this session
+    # only), which leaves the blockages on M1 to M7.
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set straps 0
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[[$via getTopLayer] getName] in {M8 M9}} {
+                        odb::dbSBox_destroy $box
+                    }
+                } elseif {[[$box getTechLayer] getName] in {M8 M9}} {
+                    odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    odb::dbSBox_destroy $box
+                    incr straps
+                }
+            }
+        }
+        if {$straps == 0} {
+            error "views: $name has no M8 or M9 straps for its LEF pin"
+        }
+        $bpin setPlacementStatus FIRM
+        puts "views: $name pin on $straps M8 and M9 straps"
+    }
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
     exit
 }
 

@@ -1,11 +1,16 @@
 # Floorplan and scan targets, held on the placed database
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl (CHECK_ODB overrides the database)
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl (CHECK_ODB overrides the database,
+# PIN_TABLE the pin table)
 
 source scripts/pin_order.tcl
 
-set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/xde/place.odb"}]
-if {![file exists $odb]} {
-    error "check_floorplan: no database $odb"
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/xde"}]
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/place.odb"}]
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "$build/reports/pin_order.txt"}]
+foreach file [list $odb $pin_table] {
+    if {![file exists $file]} {
+        error "check_floorplan: no file $file"
+    }
 }
 read_db $odb
 set block [ord::get_db_block]
@@ -172,6 +177,77 @@ if {[lsort $west] ne [lsort [xde_west_pins]]} {
     fault "west edge holds [llength $west] pins, not the AXI, clock, reset and scan pins"
 } else {
     pass "west edge: [llength $west] AXI, clock, reset and scan pins"
+}
+
+# Pin table of the hand-off against the database: every signal pin once, on the edge, layer and
+# centre that the table gives, and each edge's rows in order along it.
+set placed {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} continue
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[$box yMax] == [$die yMax]} {
+        set edge north
+    } elseif {[$box xMin] == [$die xMin]} {
+        set edge west
+    } else {
+        set edge other
+    }
+    dict set placed [$bterm getName] [list $edge [[$box getTechLayer] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set table_faults {}
+set listed {}
+set last {}
+set file [open $pin_table]
+foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq "" || [lindex $line 0] eq "edge"} continue
+    if {[llength $line] != 6} {
+        lappend table_faults "row '$line' does not have 6 fields"
+        continue
+    }
+    lassign $line edge index pin layer x y
+    if {[dict exists $listed $pin]} {
+        lappend table_faults "$pin is listed twice"
+        continue
+    }
+    dict set listed $pin 1
+    set row [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {![dict exists $placed $pin]} {
+        lappend table_faults "$pin is not a placed pin of the database"
+    } elseif {[dict get $placed $pin] ne $row} {
+        lassign [dict get $placed $pin] db_edge db_layer db_x db_y
+        lappend table_faults [format "%s is %s %s (%.3f, %.3f) in the database, %s %s (%.3f, %.3f) in the table" \
+            $pin $db_edge $db_layer [um $db_x] [um $db_y] $edge $layer $x $y]
+    }
+    set along [expr {$edge eq "north" ? $x : -$y}]
+    if {[dict exists $last $edge]} {
+        lassign [dict get $last $edge] last_index last_along
+        set in_order [expr {$index == $last_index + 1 && $along > $last_along}]
+    } else {
+        set in_order [expr {$index == 0}]
+    }
+    if {!$in_order} {
+        lappend table_faults "$edge row $index ($pin) is out of order"
+    }
+    dict set last $edge [list $index $along]
+}
+close $file
+dict for {pin row} $placed {
+    if {![dict exists $listed $pin]} {
+        lappend table_faults "$pin is missing from the table"
+    }
+}
+if {[llength $table_faults]} {
+    foreach text [lrange $table_faults 0 9] {
+        fault "pin table: $text"
+    }
+    if {[llength $table_faults] > 10} {
+        fault "pin table: [expr {[llength $table_faults] - 10}] more differences"
+    }
+} else {
+    pass "pin table: [dict size $listed] pins as placed ($pin_table)"
 }
 
 # scan chains: traced from each scan_in, every flop on exactly one chain of one clock

@@ -74,6 +74,13 @@ expect floorplan_chain "chains hold" env CHECK_ODB="$work/chain_broken.odb" $ope
 expect floorplan_layers "not M7" env CHECK_ODB="$work/layers_m9.odb" $openroad_run scripts/check_floorplan.tcl
 expect floorplan_slvt "SLVT on" env CHECK_ODB="$work/slvt_share.odb" $openroad_run scripts/check_floorplan.tcl
 
+# pin table with two north pins swapped, against the placed database
+awk '$3 == "seed_data[0]" { sub(/seed_data\[0\]/, "seed_data[1]"); print; next }
+     $3 == "seed_data[1]" { sub(/seed_data\[1\]/, "seed_data[0]"); print; next }
+     { print }' "$build/reports/pin_order.txt" > "$work/pin_table_swapped.txt"
+expect floorplan_pin_table "pin table: seed_data" \
+    env CHECK_ODB="$build/place.odb" PIN_TABLE="$work/pin_table_swapped.txt" $openroad_run scripts/check_floorplan.tcl
+
 if [ $missed -ne 0 ]; then
     echo "check selftest: $missed checks missed their bad input"
     exit 1

@@ -38,7 +38,9 @@ proc xde_west_pins {} {
 }
 
 # Pins sit on routing tracks, evenly spread along their edge and away from the corners, with
-# their 0.288 um length inside the die (place_pin centres a pin on the location given).
+# their 0.288 um length inside the die (place_pin centres a pin on the location given). Every
+# pin is also written to the pin table of the hand-off, which the floorplan check compares
+# with the database.
 proc xde_place_pins {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -60,16 +62,36 @@ proc xde_place_pins {} {
     # north: M5, vertical tracks at 0.012 + n * 0.048
     set pitch [expr {floor(($die_width - 2 * $corner) / [llength $north] / 0.048) * 0.048}]
     set x [expr {0.012 + ceil(($corner - 0.012) / 0.048) * 0.048}]
+    set y [expr {$die_height - 0.144}]
+    set rows {}
+    set index 0
     foreach pin $north {
-        place_pin -pin_name $pin -layer M5 -location [list $x [expr {$die_height - 0.144}]] -pin_size {0.024 0.288}
+        place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size {0.024 0.288}
+        lappend rows [list north $index $pin M5 $x $y]
+        incr index
         set x [expr {$x + $pitch}]
     }
 
     # west: M4, horizontal tracks at 0.012 + n * 0.048
     set pitch [expr {floor(($die_height - 2 * $corner) / [llength $west] / 0.048) * 0.048}]
     set y [expr {0.012 + floor(($die_height - $corner - 0.012) / 0.048) * 0.048}]
+    set x 0.144
+    set index 0
     foreach pin $west {
-        place_pin -pin_name $pin -layer M4 -location [list 0.144 $y] -pin_size {0.288 0.024}
+        place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size {0.288 0.024}
+        lappend rows [list west $index $pin M4 $x $y]
+        incr index
         set y [expr {$y - $pitch}]
     }
+
+    # pin table
+    set table [open $::build/reports/pin_order.txt w]
+    puts $table "# $::top pin order: north edge from the west corner, west edge from the north corner"
+    puts $table "# pin centres in um from the die's south-west corner, none on the south and east edges"
+    puts $table [format "%-5s %5s  %-16s %-5s %9s %9s" edge index pin layer x y]
+    foreach row $rows {
+        puts $table [format "%-5s %5d  %-16s %-5s %9.3f %9.3f" {*}$row]
+    }
+    close $table
+    puts "pin_order: [llength $rows] pins written to $::build/reports/pin_order.txt"
 }
