@@ -60,7 +60,10 @@
       "+test=axi",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=short"
+      "+test=short",
+      "+test=register_meetings",
+      "+test=banks",
+      "+test=reset_meetings"
     ]
   },
   "spec": "doc/spec.rst",

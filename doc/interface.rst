@@ -100,14 +100,26 @@ Loading
 ~~~~~~~
 
 The block holds two window banks. While one seed extends from one bank, the
-next seed loads into the other. When both banks hold seeds that have not yet
-finished, ``seed_ready`` stays low. A seed is extended once all 129 of its
-beats are accepted and written, in the order in which the seeds arrived.
+next seed loads into the other. A seed is extended once all 129 of its beats
+are accepted and written, in the order in which the seeds arrived.
 
 Each window beat is written into its memory at 64 bits a cycle, so the block
 accepts at most one reference beat and one query beat every four cycles. At
-full rate one seed takes at least 257 cycles of the stream: the record beat
-and 256 cycles for the window beats.
+full rate one seed takes 257 cycles of the stream: the record beat and 256
+cycles for the window beats. A seed offered without gaps into a free bank is
+taken at exactly that rate, whether or not the other bank is extending.
+Reference beat ``k`` is then accepted ``4k + 1`` cycles after the record beat,
+query beat ``k`` one cycle later, and the next record beat 257 cycles after
+this one.
+
+A bank is freed when its seed's result is loaded into the result register.
+Only a record beat ever waits for a bank. While both banks are taken, the next
+record beat waits with ``seed_ready`` low, and it is accepted in the cycle
+after the load that frees a bank. On an idle result port that is one cycle
+before the result is offered. With ``res_ready`` held low the block
+therefore takes four whole seeds (one result offered, one in the result
+register and one in each bank) and holds back the record beat of the fifth
+until a result is taken.
 
 Result
 ------
@@ -148,7 +160,9 @@ transfer, so a result loaded at the end of cycle ``c`` is offered from cycle
 ``c+2`` when the port is idle. An extension only starts when the result
 register is empty, so its result is never held back and the extension cycles
 field does not depend on ``res_ready``. Back-pressure on ``res_ready`` instead
-delays the start of later seeds.
+delays the start of later seeds. When the result register is full and a
+loaded seed waits for it, a transfer at edge ``T`` moves the waiting result to
+the output register, and the seed starts in the cycle that ends at ``T + 1``.
 
 Registers
 ---------
@@ -156,7 +170,11 @@ Registers
 Addresses are byte addresses. Every register is 32 bits wide and word
 aligned, and the low two address bits are ignored. Writes honour
 ``axil_wstrb``. Reserved bits read as zero. An access to an address not in the
-table gets SLVERR, reads then return zero, and writes change nothing.
+table gets SLVERR, reads then return zero, and writes change nothing. A write
+to a read-only register (ID, STATUS and the counters) is answered OKAY and
+changes nothing. A write to COMMIT commits only when byte strobe 0 is set and
+bit 0 is 1, and any other write to it is answered OKAY and does nothing. Reads
+have no side effects, and no register clears on a read or a write.
 
 =========  ==========  ====  ==================================================  ===============
 Address    Name        Type  Fields                                              Reset value
@@ -197,18 +215,29 @@ Bit    Meaning
 =====  ==========================================================
 
 The counters are 32 bits wide and wrap. They live in the core domain and are
-read directly, since the clocks are synchronous.
+read directly, since the clocks are synchronous. SEEDS and CYCLES step at the
+edge that loads a result into the result register. STRIPS and CELLS step
+during the extension, before its result is loaded, so whenever STATUS shows no
+extension running the four counters agree with the results loaded since the
+last core reset.
 
 Parameter sets
 ~~~~~~~~~~~~~~
 
-XDROP, GAP and SUB0 to SUB6 are staging registers. Writing them changes
-nothing in the core. A write of 1 to COMMIT copies the whole staged set into
-the committed set in one ctl_clk cycle. The core copies the committed set into
-its own working set at every extension start, and also once as it leaves its
-own reset. A set committed during an extension therefore applies from the next
-seed on, and the running extension keeps the set it started with. Reads of the
-staging registers return the staged values.
+XDROP, GAP and SUB0 to SUB6 are staging registers, and reads of them return
+the staged values. Writing them changes nothing in the core. A commit copies
+the whole staged set into the committed set at the ctl_clk edge that accepts
+the write, and leaves the staging registers as they are. The committed set
+cannot be read and shows only in the results.
+
+Each seed takes as its working set the committed set as it stood just before
+the edge that ends its start cycle (cycle ``S`` of the specification, section
+Cycle timing), and keeps it for both directions. A change of the committed
+set at that edge or later, by a commit or by a control reset, applies from the
+next seed on. So a commit accepted while an extension runs leaves that
+extension alone, a commit accepted at the edge that ends a start cycle applies
+to the seed after it, and a commit accepted while the core domain is in reset
+applies to the first seed after the reset.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -216,18 +245,23 @@ AXI4-Lite behaviour
 The write channel takes one write at a time: ``axil_awready`` and
 ``axil_wready`` are raised together once both ``axil_awvalid`` and
 ``axil_wvalid`` are high, and the response follows on the B channel. The read
-channel takes one read at a time, independently of writes. Requests may meet
-in these ways:
+channel takes one read at a time, independently of writes.
 
-- A read and a write accepted in the same cycle to the same register: the
-  read returns the value from before the write.
-- A commit accepted while an extension runs: the running extension is not
-  affected, the next seed uses the new set.
-- A commit accepted while the core domain is in reset: the committed set
-  changes, and the core takes it as it leaves reset.
-- A commit in the same cycle as an extension start: the extension takes the
-  set that was committed before that cycle; the new set applies from the next
-  seed.
+A read returns the register as it stood just before the ctl_clk edge that
+accepts it. Whatever changes at that edge is seen by later reads only, be it a
+write or a commit accepted at the same edge, a counter step or a change of
+STATUS in the core. For a read that meets another event at one edge this
+gives:
+
+====================  ======================  ===============================
+Read of               At the same edge        The read returns
+====================  ======================  ===============================
+a staging register    a write to it           the value from before the write
+COMMIT                a commit                zero
+a staging register    a commit                the staged value
+a read-only register  a write to it           its current value
+SEEDS or CYCLES       a result-register load  the count without that result
+====================  ======================  ===============================
 
 Resets
 ------
@@ -237,32 +271,44 @@ registered once next to its pin, and that copy resets the domain a cycle after
 the pin. The ready outputs of a domain are cleared straight from the pin, so
 that no transfer is accepted by logic that is in reset.
 
+Edges are counted below in the domain's own clock. ``E`` is the first edge at
+which the pin is sampled low, and ``H`` the first at which it is sampled high
+again. The ready outputs are cleared at ``E`` and the rest of the domain at
+``E+1``, so at ``E+1`` every other output still holds its value from before the
+reset, and a result or a response can still be taken there.
+
 Core reset alone (``core_rst_n`` low):
 
-- ``seed_ready`` is low from the cycle after the first low sample of
-  ``core_rst_n``, and stays low until at least the second cycle after the first
-  high sample.
-- The window banks are emptied. A seed being loaded or extended is dropped,
-  and so is any result not yet transferred: ``res_valid`` falls in the second
-  cycle after the first low sample.
-- The counters clear.
-- After the reset the core takes the committed set, then raises
-  ``seed_ready``. The next beat accepted is the record beat of a new seed, so
-  the dispatcher must withdraw an interrupted seed during the reset and start
-  again from a record (see the integration notes).
+- ``seed_ready`` is low at every edge from ``E+1`` to ``H+2`` and high at
+  ``H+3``, once the core has taken the committed set. A beat offered in the
+  first cycles after the reset is held back, not lost.
+- The window banks are emptied. Every seed being loaded or extended and every
+  result not transferred by ``E+1`` is dropped, and ``res_valid`` is low from
+  ``E+2`` until the result of a seed sent after the reset.
+- The counters clear and STATUS becomes 0x1 (core in reset) at ``E+1``, and
+  STATUS bit 0 clears at ``H+1``. Reads accepted from ``E+2`` to ``H+1``
+  therefore return zero counters and STATUS 0x1.
+- A beat accepted at ``E`` or earlier belongs to a dropped seed, even a record
+  beat, and the first beat accepted after ``E`` is taken as the record beat of
+  a new seed. The dispatcher must therefore withdraw an interrupted seed during
+  the reset and start again from a record (see the integration notes).
 - The control domain is not affected. Registers keep their values and AXI
   transactions carry on.
 
 Control reset alone (``ctl_rst_n`` low):
 
-- ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low from the
-  ctl_clk cycle after the first low sample of ``ctl_rst_n`` until at least the
-  second ctl_clk cycle after the first high sample. A transaction in progress is
-  dropped: ``axil_bvalid`` and ``axil_rvalid`` fall.
-- The staged and the committed sets return to their reset values.
+- ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low at every
+  ctl_clk edge from ``E+1`` to ``H+1``. A write or read offered at ``H+1`` is
+  accepted at ``H+2``.
+- ``axil_bvalid`` and ``axil_rvalid`` are low from ``E+2``, so a response not
+  taken by ``E+1`` is dropped. A write accepted at ``E`` is undone by the
+  reset.
+- The staged and the committed sets take their reset values at ``E+1``. A seed
+  whose start cycle ends at that edge or earlier keeps the old set, and later
+  seeds take the reset set (section Parameter sets).
 - The core domain is not affected. A running extension finishes with the set
-  it started with; the next extension takes the committed set, which now holds
-  the reset values.
+  it started with, a held result stays offered, and the core goes on taking and
+  extending seeds with the reset set while ``ctl_rst_n`` is held low.
 
 Scan
 ----
@@ -271,3 +317,9 @@ Scan inserts eight chains. Chains 0 to 5 hold the core_clk flops and chains 6
 and 7 the ctl_clk flops. In shift mode both clocks run at 10 ns in phase and
 ``scan_en`` is high. The scan outputs are stitched after synthesis; in the RTL
 they are tied low.
+
+``scan_en`` must stay low in functional mode. While it is high every clock gate
+is open and, in the netlist, every flop shifts, so the state of both domains
+and every output are undefined. After ``scan_en`` has been high, both resets
+must be applied and the parameter set written and committed again before any
+seed is sent.

@@ -157,6 +157,32 @@ module xde_tb;
     forever @(posedge core_clk);
   endtask
 
+  // Planted faults. +break=NAME turns one check's expectation or one driven
+  // input wrong, so that the check can be seen to fail.
+  string break_name = "";
+
+  function automatic bit breaking(input string name);
+    return break_name == name;
+  endfunction
+
+  function automatic bit known_break(input string name);
+    case (name)
+      "core_release", "core_release_late", "ctl_release", "same_edge_write", "same_edge_commit",
+      "read_only_write", "no_commit", "counter_edge", "bank_load", "bank_free", "bank_hold",
+      "core_reset_result", "core_reset_record", "ctl_reset_response", "ctl_reset_write",
+      "ctl_reset_result", "ctl_reset_start", "core_reset_read", "scan_enable": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic read_break();
+    if (!$value$plusargs("break=%s", break_name)) return;
+    if (!known_break(break_name)) fatal($sformatf("unknown +break=%s", break_name));
+    $display("planted fault %s", break_name);
+    if (breaking("core_release")) core_rise = 2;
+    if (breaking("core_release_late")) core_rise = 4;
+  endtask
+
   // Pseudo-random numbers, xorshift32, so that a run repeats exactly
   logic [31:0] random_state = 32'h2545_F491;
 
@@ -416,6 +442,7 @@ module xde_tb;
   int serial_count = 0;
   int serial_seed [MAX_STREAMED];
   longint serial_loaded [MAX_STREAMED];
+  longint serial_record [MAX_STREAMED];
   longint last_reference_beat = 0;
   longint last_query_beat = 0;
   int expect_queue[$];
@@ -436,7 +463,10 @@ module xde_tb;
       @(posedge core_clk);
       if (seed_valid && seed_ready) begin
         last_progress = cycle;
-        if (stream_beat == 0) expect_queue.push_back(stream_serial);
+        if (stream_beat == 0) begin
+          expect_queue.push_back(stream_serial);
+          serial_record[stream_serial] = cycle;
+        end
 
         // At most one reference beat and one query beat every four cycles
         if (stream_beat[0] && stream_beat > 1 && cycle - last_reference_beat < 4)
@@ -464,6 +494,7 @@ module xde_tb;
         serial_count++;
         serial_seed[stream_serial] = stream_queue.pop_front();
         serial_loaded[stream_serial] = -1;
+        serial_record[stream_serial] = -1;
         stream_beat = 0;
       end
 
@@ -540,6 +571,8 @@ module xde_tb;
   bit checking = 1'b0;
   logic core_pin_1 = 1'b0;
   logic core_pin_2 = 1'b0;
+  int core_high_run = 0;
+  int core_rise = 3;
   logic prev_res_valid = 1'b0;
   logic prev_res_ready = 1'b0;
   logic [127:0] prev_res_data = '0;
@@ -559,8 +592,12 @@ module xde_tb;
 
   always @(posedge core_clk) begin
     if (checking) begin
-      if ((!core_pin_1 || !core_pin_2) && seed_ready)
+      // core_high_run counts the high pin samples since the last low one, so it
+      // is 0 from E+1 to H and reaches 3 at H+3.
+      if (core_high_run < core_rise && seed_ready)
         error("seed_ready high in a cycle that core reset must keep it low");
+      if (core_high_run == core_rise && !seed_ready)
+        error($sformatf("seed_ready not high at H+%0d of a core reset", core_rise));
       if (!core_pin_2 && res_valid)
         error("res_valid high after core reset acted");
       if (prev_res_valid && !prev_res_ready && core_pin_2) begin
@@ -584,6 +621,8 @@ module xde_tb;
       end
       if (stream_serial >= 0 && !seed_valid) gap_cycles++;
     end
+    if (!core_rst_n) core_high_run = 0;
+    else if (core_high_run < 8) core_high_run++;
     core_pin_2 = core_pin_1;
     core_pin_1 = core_rst_n;
     prev_res_valid = res_valid;
@@ -670,6 +709,9 @@ module xde_tb;
   // Control-side monitor, at ctl_clk edges
   logic ctl_pin_1 = 1'b0;
   logic ctl_pin_2 = 1'b0;
+  logic ctl_pin_3 = 1'b0;
+  logic prev_write_offer = 1'b0;
+  logic prev_arvalid = 1'b0;
   logic prev_bvalid = 1'b0;
   logic prev_bready = 1'b0;
   logic [1:0] prev_bresp = '0;
@@ -688,6 +730,13 @@ module xde_tb;
         error("AXI response valid after control reset acted");
       if (axil_awready != axil_wready)
         error("axil_awready and axil_wready differ");
+      if (ctl_pin_1 && ctl_pin_2 && !ctl_pin_3) begin
+        if (prev_write_offer && !axil_awready) error("write offered at H+1 of a control reset not accepted at H+2");
+        if (prev_arvalid && !axil_arready) error("read offered at H+1 of a control reset not accepted at H+2");
+      end
+      if (breaking("ctl_release") && ctl_pin_1 && !ctl_pin_2 && (prev_write_offer || prev_arvalid) &&
+          !(axil_awready || axil_arready))
+        error("request offered at H of a control reset not accepted at H+1");
       if (prev_bvalid && !prev_bready && ctl_pin_1 && ctl_pin_2 && (!axil_bvalid || axil_bresp !== prev_bresp))
         error("write response changed before it was taken");
       if (prev_rvalid && !prev_rready && ctl_pin_1 && ctl_pin_2 &&
@@ -712,8 +761,11 @@ module xde_tb;
       writes_open = 0;
       reads_open = 0;
     end
+    ctl_pin_3 = ctl_pin_2;
     ctl_pin_2 = ctl_pin_1;
     ctl_pin_1 = ctl_rst_n;
+    prev_write_offer = axil_awvalid && axil_wvalid;
+    prev_arvalid = axil_arvalid;
     prev_bvalid = axil_bvalid;
     prev_bready = axil_bready;
     prev_bresp = axil_bresp;
@@ -1085,34 +1137,44 @@ module xde_tb;
     check_reset_values("after writes to read-only registers");
   endtask
 
-  // A write and a read of XDROP accepted at the same ctl_clk edge. Each
-  // channel's acceptance delay is measured first, and the earlier one is held back.
+  // A write and a read accepted at the same ctl_clk edge. Each channel's
+  // acceptance delay is measured on the idle port first, and the earlier one is
+  // held back. The measuring write goes to ID, which ignores it.
   logic [31:0] race_data;
   logic [1:0] race_write_response;
   logic [1:0] race_read_response;
 
-  task automatic check_read_write_same_cycle();
+  task automatic meet_write_read(input logic [11:0] write_address, input logic [31:0] write_data,
+                                 input logic [3:0] strobe, input logic [11:0] read_address);
+    logic [31:0] data;
+    logic [1:0] response;
     longint write_delay;
     longint read_delay;
     int hold;
-    write_register(REG_XDROP, 32'h0000_1111);
+    axi_write(REG_ID, 32'h0, 4'hF, response);
     write_delay = write_accept_edge - write_start_edge;
-    expect_register(REG_XDROP, 32'h0000_1111, "before the meeting write");
+    axi_read(read_address, data, response);
     read_delay = read_accept_edge - read_start_edge;
     hold = int'((write_delay - read_delay) / 2);
     fork
       begin
         if (hold < 0) ctl_wait(-hold);
-        axi_write(REG_XDROP, 32'h0000_2222, 4'hF, race_write_response);
+        axi_write(write_address, write_data, strobe, race_write_response);
       end
       begin
         if (hold > 0) ctl_wait(hold);
-        axi_read(REG_XDROP, race_data, race_read_response);
+        axi_read(read_address, race_data, race_read_response);
       end
     join
     if (write_accept_edge != read_accept_edge)
       fatal($sformatf("bench could not line up the write (edge %0d) and the read (edge %0d)",
                       write_accept_edge, read_accept_edge));
+  endtask
+
+  task automatic check_read_write_same_cycle();
+    write_register(REG_XDROP, 32'h0000_1111);
+    expect_register(REG_XDROP, 32'h0000_1111, "before the meeting write");
+    meet_write_read(REG_XDROP, 32'h0000_2222, 4'hF, REG_XDROP);
     if (race_write_response != RESP_OKAY || race_read_response != RESP_OKAY)
       error("the meeting write or read answered with an error");
     if (race_data !== 32'h0000_1111)
@@ -1537,11 +1599,546 @@ module xde_tb;
     $display("FIGURE seeds_per_kcycle %0.3f", rate);
   endtask
 
+  // Seed choice across groups: the shortest seed of at least the given count
+  function automatic int shortest_from(input int least);
+    int best;
+    best = -1;
+    for (int s = 0; s < seed_total; s++)
+      if (expect_count(s) >= least && (best < 0 || expect_count(s) < expect_count(best))) best = s;
+    if (best < 0) best = longest_seed(0);
+    return best;
+  endfunction
+
+  function automatic int group_of(input int seed);
+    for (int g = 0; g < group_total; g++)
+      if (seed >= group_first[g] && seed <= group_last[g]) return g;
+    return 0;
+  endfunction
+
+  function automatic int result_of(input int serial);
+    for (int r = 0; r < result_total; r++)
+      if (result_serial[r] == serial) return r;
+    return -1;
+  endfunction
+
+  task automatic wait_result_held();
+    while (!(res_valid_since >= 0 && cycle - res_valid_since > 4)) core_wait(1);
+  endtask
+
+  // Polls STATUS until the result register is full behind a held result:
+  // a result offered, no extension running and a seed waiting.
+  task automatic wait_result_register_full(input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      read_status(status);
+      if (status[STATUS_RESULT] && status[STATUS_WAITING] && !status[STATUS_RUNNING]) return;
+    end
+    fatal($sformatf("%s: the held results never blocked the waiting seed, STATUS 0x%0h", what, status));
+  endtask
+
+  // Run: register accesses that meet one another
+
+  // A write and a read of one staging register at the same edge
+  task automatic same_edge_write(input int index, input logic [31:0] old_value, input logic [31:0] value,
+                                 input logic [3:0] strobe);
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    write_register(param_address(index), old_value);
+    meet_write_read(param_address(index), value, strobe, param_address(index));
+    new_value = old_value;
+    for (int b = 0; b < 4; b++) if (strobe[b]) new_value[8*b +: 8] = value[8*b +: 8];
+    new_value &= param_mask(index);
+    expected = breaking("same_edge_write") ? new_value : old_value & param_mask(index);
+    if (race_write_response != RESP_OKAY || race_read_response != RESP_OKAY)
+      error($sformatf("write and read of 0x%03h at one edge answered %0d and %0d", param_address(index),
+                      race_write_response, race_read_response));
+    if (race_data !== expected)
+      error($sformatf("read of 0x%03h at the edge of a write (strobe %b) returned 0x%08h, expected 0x%08h",
+                      param_address(index), strobe, race_data, expected));
+    expect_register(param_address(index), new_value, "after a write met by a read");
+  endtask
+
+  // A commit and a read at the same edge: COMMIT reads zero, and the staging
+  // registers keep the staged values.
+  task automatic same_edge_commit(input int set);
+    stage_set(set);
+    meet_write_read(REG_COMMIT, 32'h1, 4'hF, REG_COMMIT);
+    if (race_write_response != RESP_OKAY || race_read_response != RESP_OKAY)
+      error("COMMIT written and read at one edge answered with an error");
+    if (race_data !== (breaking("same_edge_commit") ? 32'h1 : 32'h0))
+      error($sformatf("COMMIT read at the edge of a commit returned 0x%08h", race_data));
+    meet_write_read(REG_COMMIT, 32'h1, 4'hF, REG_XDROP);
+    if (race_data !== param_value(set, 0) || race_read_response != RESP_OKAY)
+      error($sformatf("XDROP read at the edge of a commit returned 0x%08h, expected the staged 0x%08h", race_data,
+                      param_value(set, 0)));
+    check_staged_set(set, "staged set after commits met by reads");
+  endtask
+
+  // Writes to COMMIT without bit 0 or without byte strobe 0 commit nothing
+  task automatic writes_that_do_not_commit(input int committed, input int staged);
+    int seed;
+    stage_set(seed_set[group_first[staged]]);
+    if (breaking("no_commit")) write_register(REG_COMMIT, 32'h1);
+    else write_register(REG_COMMIT, 32'h0);
+    write_register(REG_COMMIT, 32'hFFFF_FFFE);
+    write_register(REG_COMMIT, 32'h1, 4'hE);
+    write_register(REG_COMMIT, 32'hFFFF_FFFF, 4'h0);
+    seed = shortest_seed(committed);
+    stream_seed(seed);
+    wait_all_results();
+    commit_set();
+    stream_seed(shortest_seed(staged));
+    wait_all_results();
+  endtask
+
+  // A write to a read-only register and a read of it at the same edge
+  task automatic same_edge_read_only(input logic [11:0] address, input string name);
+    logic [31:0] old_value;
+    logic [1:0] expected_response;
+    read_register(address, old_value);
+    meet_write_read(address, ~old_value, 4'hF, address);
+    expected_response = breaking("read_only_write") ? RESP_SLVERR : RESP_OKAY;
+    if (race_write_response != expected_response)
+      error($sformatf("write to %s answered %0d, expected %0d", name, race_write_response, expected_response));
+    if (race_data !== old_value || race_read_response != RESP_OKAY)
+      error($sformatf("%s read at the edge of a write returned 0x%08h, expected 0x%08h", name, race_data, old_value));
+    expect_register(address, old_value, {name, " after a write"});
+  endtask
+
+  // Counter reads at the edge that loads the result register. With res_ready
+  // high, result k is loaded two cycles before it is offered, and when seed k
+  // was loaded in time that is count_k cycles after result k-1 was offered.
+  // Two rounds started a cycle apart put the load on either ctl_clk phase,
+  // so that reads land at the load edge and at the edges just before and after.
+  task automatic counter_edges(input int seed);
+    int first;
+    int at_load;
+    int after_load;
+    longint read_delay;
+    longint load;
+    longint target;
+    longint start;
+    longint accept;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [1:0] response;
+
+    at_load = 0;
+    after_load = 0;
+    for (int round = 0; round < 2; round++) begin
+      wait_all_results();
+      read_register(REG_SEEDS, data);
+      read_delay = read_accept_edge - read_start_edge;
+      start = cycle + 8;
+      if (start % 2 != round) start++;
+      core_wait_until(start);
+      first = result_total;
+      repeat (3) stream_seed(seed);
+
+      for (int k = 1; k < 3; k++) begin
+        while (result_total < first + k) core_wait(1);
+        load = result_offer[first + k - 1] + expect_count(seed);
+        if (k == 1) target = (load % 2 == 1) ? load : load - 1;
+        else target = (load % 2 == 1) ? load + 2 : load + 1;
+        address = (k == 1) ? REG_SEEDS : REG_CYCLES;
+        old_value = (k == 1) ? 32'(sum_seeds) : 32'(sum_cycles);
+        new_value = old_value + ((k == 1) ? 32'd1 : 32'(expect_count(seed)));
+        if (target - read_delay <= cycle) fatal("counter read scheduled too late");
+        core_wait_until(target - read_delay);
+        axi_read(address, data, response);
+        accept = read_accept_edge;
+
+        while (result_total < first + k + 1) core_wait(1);
+        load = result_offer[first + k] - 2;
+        expected = ((accept <= load) != breaking("counter_edge")) ? old_value : new_value;
+        if (data !== expected || response != RESP_OKAY)
+          error($sformatf("0x%03h read at edge %0d, result loaded at edge %0d: 0x%08h, expected 0x%08h",
+                          address, accept, load, data, expected));
+        if (accept == load) at_load++;
+        if (accept == load + 1) after_load++;
+      end
+    end
+    if (at_load == 0 || after_load == 0)
+      error($sformatf("counter reads met the result load %0d times and the edge after it %0d times", at_load,
+                      after_load));
+    $display("counter reads: %0d at the result load edge, %0d at the edge after it", at_load, after_load);
+  endtask
+
+  task automatic run_register_meetings();
+    int first_group;
+    int second_group;
+    load_cases(case_name("regress"));
+    first_group = programmed_group(-1);
+    second_group = reset_group();
+    if (second_group < 0) second_group = programmed_group(first_group);
+    if (first_group < 0 || second_group < 0) fatal("the case set needs two different parameter sets");
+    set_watchdog(20 * expect_count(shortest_from(600)) + 8 * (expect_count(shortest_seed(first_group)) +
+                 expect_count(shortest_seed(second_group))) + 200_000);
+    wait_startup();
+
+    same_edge_write(0, 32'h0000_1111, 32'h0000_2222, 4'hF);
+    same_edge_write(1, 32'h0000_0106, 32'h0000_0B0A, 4'h2);
+    same_edge_write(5, 32'h1122_3344, 32'hAABB_CCDD, 4'h9);
+    same_edge_write(8, 32'h0000_005A, 32'h0000_00A5, 4'hF);
+    for (int i = 0; i < PARAMS; i++) write_register(param_address(i), param_reset(i));
+
+    same_edge_commit(seed_set[group_first[second_group]]);
+    writes_that_do_not_commit(second_group, first_group);
+
+    same_edge_read_only(REG_ID, "ID");
+    same_edge_read_only(REG_STATUS, "STATUS");
+    same_edge_read_only(REG_SEEDS, "SEEDS");
+    same_edge_read_only(REG_CYCLES, "CYCLES");
+    same_edge_read_only(REG_CELLS, "CELLS");
+    same_edge_read_only(REG_STRIPS, "STRIPS");
+
+    program_set(seed_set[shortest_from(600)]);
+    counter_edges(shortest_from(600));
+    check_counters("after the register meetings");
+  endtask
+
+  // Run: the two window banks
+  localparam int SEED_PERIOD = 257;
+  localparam int WINDOW_SPAN = 254;
+
+  task automatic run_banks();
+    int first;
+    int other;
+    int serial;
+    int result;
+    longint offer;
+    longint span;
+    longint period;
+    logic [31:0] status;
+
+    load_cases(case_name("regress"));
+    first = shortest_from(1000);
+    other = shortest_seed(group_of(first));
+    set_watchdog(4 * expect_count(first) + 20 * expect_count(other) + 200_000);
+    wait_startup();
+    program_set(seed_set[first]);
+
+    // The second seed loads while the first extends, and the third waits for
+    // the first one's bank
+    serial = serial_count;
+    stream_seed(first);
+    stream_seed(other);
+    stream_seed(other);
+    wait_all_results();
+    result = result_of(serial);
+    offer = result_offer[result];
+    if (serial_loaded[serial + 1] >= offer)
+      error("the second seed was not loaded while the first extended; the run proves nothing for it");
+    period = serial_record[serial + 1] - serial_record[serial];
+    span = serial_loaded[serial + 1] - serial_record[serial + 1];
+    if (period != SEED_PERIOD || span != (breaking("bank_load") ? WINDOW_SPAN - 1 : WINDOW_SPAN))
+      error($sformatf("seed loaded during an extension: record %0d cycles after the one before, last beat %0d after it",
+                      period, span));
+    if (serial_record[serial + 2] != offer - (breaking("bank_free") ? 2 : 1))
+      error($sformatf("record beat waiting for a bank accepted at edge %0d, the result that freed it offered at %0d",
+                      serial_record[serial + 2], offer));
+
+    // With res_ready low the block holds four seeds, and the fifth record waits
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b0;
+    serial = serial_count;
+    repeat (6) stream_seed(other);
+    for (int poll = 0; poll < 200_000 && serial_loaded[serial + 3] < 0; poll++) core_wait(1);
+    if (serial_loaded[serial + 3] < 0) fatal("the fourth seed was not taken while results were held");
+    wait_result_register_full("four seeds held");
+    core_wait(4 * expect_count(other) + 1000);
+    read_status(status);
+    if (status[3:0] != 4'b1100)
+      error($sformatf("STATUS 0x%0h with four seeds held, expected 0xc", status));
+    if (!seed_valid || stream_serial != serial + 4 || (stream_beat == 0) == breaking("bank_hold"))
+      error($sformatf("with four seeds held the fifth seed stands at beat %0d", stream_beat));
+    ready_mode = READY_HIGH;
+    wait_all_results();
+    check_counters("after the bank runs");
+  endtask
+
+  // Run: resets that meet transfers and extension starts
+
+  // A result held by res_ready low is still taken at E+1
+  task automatic core_reset_takes_result(input int seed);
+    int checked_before;
+    longint low_edge;
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b0;
+    stream_seed(seed);
+    wait_result_held();
+    checked_before = results_checked;
+    core_reset_begin("with a result taken at the edge after the first low sample");
+    low_edge = cycle + 1;
+    core_wait_until(low_edge + (breaking("core_reset_result") ? 1 : 0));
+    ready_manual = 1'b1;
+    core_wait(1);
+    ready_manual = 1'b0;
+    core_wait(4);
+    if (results_checked != checked_before + 1 || last_result_edge != low_edge + 1)
+      error($sformatf("held result not taken at edge %0d, the edge after the first low sample of core_rst_n",
+                      low_edge + 1));
+    ready_mode = READY_HIGH;
+    core_reset_end(seed);
+    wait_all_results();
+    check_counters("after the reset with a held result taken");
+  endtask
+
+  // A record beat accepted at E is dropped with its seed, so the stream starts
+  // again from a record. The planted fault resumes the dropped seed instead.
+  task automatic core_reset_drops_record(input int seed);
+    int serial;
+    longint low_edge;
+    wait_all_results();
+    serial = serial_count;
+    stream_seed(seed);
+    low_edge = cycle + 1;
+    core_reset_begin("with a record beat accepted at E");
+    core_wait(4);
+    if (serial_record[serial] != low_edge)
+      fatal($sformatf("bench could not line up a record beat with edge E (%0d)", low_edge));
+    if (breaking("core_reset_record")) core_rst_n = 1'b1;
+    else core_reset_end(seed);
+    wait_all_results();
+    check_counters("after a reset that dropped a record beat");
+  endtask
+
+  // A control reset leaves a held result offered, a pending read response can
+  // still be taken at E+1, and a write accepted at E is undone
+  localparam logic [31:0] LOST_XDROP = 32'h0000_0ABC;
+
+  task automatic ctl_reset_with_result_held(input int seed, input int set);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint low_edge;
+    bit taken;
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b0;
+    stream_seed(seed);
+    wait_result_held();
+    read_status(status);
+    if (status[3:0] != 4'b1000) error($sformatf("STATUS 0x%0h with a result held, expected 0x8", status));
+
+    ctl_align();
+    axi_offer_read(REG_XDROP);
+    axi_accept_offered(1'b0, "read before the control reset");
+    while (!axil_rvalid) ctl_wait(1);
+    $display("[edge %0d] control reset with a result held, a read response pending and a write at E", cycle);
+    low_edge = cycle + 4;
+    fork
+      axi_write(REG_XDROP, LOST_XDROP, 4'hF, response);
+    join_none
+    ctl_wait(1);
+    ctl_rst_n = 1'b0;
+    ctl_wait(breaking("ctl_reset_response") ? 2 : 1);
+    axil_rready = 1'b1;
+    @(posedge ctl_clk);
+    taken = axil_rvalid;
+    data = axil_rdata;
+    #(control_offset);
+    axil_rready = 1'b0;
+    if (!taken || data !== param_value(set, 0))
+      error($sformatf("read response not taken at the edge after the first low sample of ctl_rst_n (0x%08h)", data));
+    if (write_accept_edge != low_edge) fatal($sformatf("bench could not line up a write with edge E (%0d)", low_edge));
+    ctl_wait(4);
+    ctl_rst_n = 1'b1;
+    ctl_wait(3);
+
+    read_status(status);
+    if (status[3:0] != (breaking("ctl_reset_result") ? 4'b0000 : 4'b1000))
+      error($sformatf("STATUS 0x%0h after a control reset with a result held", status));
+    if (!res_valid) error("res_valid fell in a control reset");
+    if (breaking("ctl_reset_write")) expect_register(REG_XDROP, LOST_XDROP, "write accepted at E");
+    check_reset_set("sets after the control reset with a result held");
+    ready_mode = READY_HIGH;
+    wait_all_results();
+  endtask
+
+  // Control reset acting at the edge that ends the start cycle of a seed, or
+  // one ctl_clk edge earlier. The start is lined up as for a commit: two
+  // results are held, and a res_ready pulse at edge T lets the third seed
+  // start in the cycle that ends at T+1.
+  task automatic ctl_reset_at_start(input int group, input int plain, input bit keep_old);
+    int seed;
+    int third;
+    int third_serial;
+    longint transfer_edge;
+    longint acting_edge;
+    seed = shortest_seed(group);
+    third = keep_old ? seed : shortest_seed(plain);
+    wait_all_results();
+    program_set(seed_set[group_first[group]]);
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b0;
+    third_serial = serial_count + 2;
+    stream_seed(seed);
+    stream_seed(seed);
+    stream_seed(third);
+    wait_loaded(third_serial);
+    wait_result_register_full("control reset at an extension start");
+
+    transfer_edge = cycle + 16;
+    if (transfer_edge % 2 != 0) transfer_edge++;
+    acting_edge = (keep_old || breaking("ctl_reset_start")) ? transfer_edge + 1 : transfer_edge - 1;
+    core_wait_until(acting_edge - 4);
+    $display("[edge %0d] control reset acting at edge %0d, the extension start cycle ends at %0d", cycle,
+             acting_edge, transfer_edge + 1);
+    ctl_rst_n = 1'b0;
+    core_wait_until(transfer_edge - 1);
+    ready_manual = 1'b1;
+    core_wait(1);
+    ready_manual = 1'b0;
+    if (last_result_edge != transfer_edge)
+      fatal($sformatf("bench could not line up the result transfer (edge %0d, wanted %0d)", last_result_edge,
+                      transfer_edge));
+    if (keep_old) begin
+      ctl_wait(4);
+      ctl_rst_n = 1'b1;
+    end
+    ready_mode = READY_HIGH;
+
+    // The core extends the last seed with the reset set while the control
+    // domain is still held in reset
+    wait_all_results();
+    ctl_rst_n = 1'b1;
+    ctl_wait(4);
+    check_reset_set("sets after the control reset at an extension start");
+  endtask
+
+  // Reads of SEEDS and STATUS at the edges where a core reset acts and ends.
+  // The reset acts at E+1 and the core starts up at H+1; ctl_clk edges are
+  // odd, so the pulse is placed for E+1 and H+1 or for E+2 and H+2.
+  task automatic core_reset_reads(input int seed, input bit late);
+    longint read_delay;
+    longint low_edge;
+    longint high_edge;
+    longint seeds_edge;
+    longint status_edge;
+    longint seeds_accept;
+    longint status_accept;
+    logic [31:0] seeds_value;
+    logic [31:0] status_value;
+    logic [31:0] expected;
+    logic [1:0] seeds_response;
+    logic [1:0] status_response;
+
+    stream_seed(seed);
+    wait_all_results();
+    read_register(REG_SEEDS, seeds_value);
+    read_delay = read_accept_edge - read_start_edge;
+    low_edge = cycle + 12;
+    if ((low_edge % 2 == 0) == late) low_edge++;
+    high_edge = low_edge + 8;
+    seeds_edge = low_edge + (late ? 2 : 1);
+    status_edge = high_edge + (late ? 2 : 1);
+    fork
+      begin
+        core_wait_until(low_edge - 1);
+        core_reset_begin(late ? "read at E+2 and H+2" : "read at E+1 and H+1");
+        core_wait_until(high_edge - 1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        core_wait_until(seeds_edge - read_delay);
+        axi_read(REG_SEEDS, seeds_value, seeds_response);
+        seeds_accept = read_accept_edge;
+        core_wait_until(status_edge - read_delay);
+        axi_read(REG_STATUS, status_value, status_response);
+        status_accept = read_accept_edge;
+      end
+    join
+    if (seeds_accept != seeds_edge || status_accept != status_edge)
+      fatal($sformatf("bench could not line up the reads with the core reset (edges %0d and %0d)", seeds_accept,
+                      status_accept));
+    expected = (late || breaking("core_reset_read")) ? 32'd0 : 32'(sum_seeds);
+    if (seeds_value !== expected || seeds_response != RESP_OKAY)
+      error($sformatf("SEEDS read at E+%0d of a core reset returned %0d, expected %0d", late ? 2 : 1, seeds_value,
+                      expected));
+    expected = late ? 32'h0 : 32'h1;
+    if (status_value !== expected || status_response != RESP_OKAY)
+      error($sformatf("STATUS read at H+%0d of a core reset returned 0x%0h, expected 0x%0h", late ? 2 : 1,
+                      status_value, expected));
+    expect_flush();
+  endtask
+
+  // scan_en raised in functional mode while one seed extends and the next
+  // waits. Outputs are not judged until both resets have acted.
+  task automatic scan_enable_in_function(input int long_seed, input int seed, input int set);
+    int serial;
+    serial = serial_count;
+    stream_seed(long_seed);
+    stream_seed(seed);
+    wait_loaded(serial + 1);
+    wait_running("scan_en in functional mode");
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b0;
+    stream_hold = 1'b1;
+    $display("[edge %0d] scan_en high for 16 cycles", cycle);
+    if (!breaking("scan_enable")) checking = 1'b0;
+    scan_en = 1'b1;
+    core_wait(16);
+    scan_en = 1'b0;
+    if (!breaking("scan_enable")) begin
+      core_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      core_wait(6);
+      core_rst_n = 1'b1;
+      ctl_rst_n = 1'b1;
+      expect_flush();
+      stream_queue.delete();
+      stream_drop = 1'b1;
+      core_wait(2);
+      checking = 1'b1;
+      wait_startup();
+      program_set(set);
+      stream_seed(long_seed);
+      stream_seed(seed);
+    end
+    stream_hold = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_all_results();
+    check_counters("after scan_en in functional mode");
+  endtask
+
+  task automatic run_reset_meetings();
+    int group;
+    int plain;
+    int seed;
+    int long_seed;
+    int set;
+    load_cases(case_name("regress"));
+    group = programmed_group(-1);
+    plain = reset_group();
+    if (group < 0 || plain < 0) fatal("the case set needs the reset parameter set and another one");
+    seed = shortest_seed(group);
+    long_seed = longest_seed(group);
+    set = seed_set[group_first[group]];
+    set_watchdog(4 * expect_count(long_seed) + 40 * expect_count(seed) + 8 * expect_count(shortest_seed(plain)) +
+                 200_000);
+    wait_startup();
+    program_set(set);
+
+    core_reset_takes_result(seed);
+    core_reset_drops_record(seed);
+    ctl_reset_with_result_held(seed, set);
+    ctl_reset_at_start(group, plain, 1'b1);
+    ctl_reset_at_start(group, plain, 1'b0);
+    program_set(set);
+    core_reset_reads(seed, 1'b0);
+    core_reset_reads(seed, 1'b1);
+    scan_enable_in_function(long_seed, seed, set);
+  endtask
+
   // Main sequence
   initial begin : main
     string test;
     if (!$value$plusargs("test=%s", test)) test = "regress";
     trace = $test$plusargs("trace");
+    read_break();
 
     // Both resets from time zero, then judge the ports once they have acted
     core_wait(8);
@@ -1560,6 +2157,9 @@ module xde_tb;
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
       "short": run_short();
+      "register_meetings": run_register_meetings();
+      "banks": run_banks();
+      "reset_meetings": run_reset_meetings();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     if (stream_queue.size() != 0 || expect_queue.size() != 0) error("seeds left without a result");
