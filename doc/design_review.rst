@@ -12,7 +12,9 @@ Findings R19 to R22 came from a later reading of the plan, once the RTL
 existed. The specification already held the fix for R19 to R21, and directed
 tests show that the model and the RTL follow it. For R22 the interface already
 had the block's side, and the integration notes now give the dispatcher's.
-R23 came from the directed tests for R19 to R22 and is still open.
+R23 came from the directed tests for R19 to R22. Its fix changed the
+specification's band end, the model and the RTL, and every expected cycle
+count with them.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +32,13 @@ R23 came from the directed tests for R19 to R22 and is still open.
      - serious
      - Strips overlap in the chain; throughput counts ``P x W`` with ``W`` the
        bottom row's live band; slice reads and writes take alternate cycles.
-     - Workload run: 22.68 cells a cycle at 24 PEs (0.945 a PE, limit 0.875),
-       mean band 502.5 bases; strip-overlap seeds in the regression set.
+     - Workload run: 21.72 cells a cycle at 24 PEs (0.905 a PE, limit 0.875),
+       mean band 504.0 bases; strip-overlap seeds in the regression set.
        Passes (``signoff run --only bench``). The strip-time budget is derived
-       in the specification (``W + P + 4`` to ``W + P + 6`` cycles, so every
-       ``P`` up to 67 fits 585), and a model test at every ``P`` from 24 to 40
-       passes.
+       in the specification. Since the fix of R23 a strip takes ``W + 2P + 10``
+       to ``W + 2P + 12`` cycles, so only ``P`` up to 30 fits 585, and the
+       model test at every ``P`` from 24 to 40 shows the requirement met up to
+       31 PEs and missed from 32 on.
    * - R2
      - An exact match stopped after strip 56 at column 2,048 and reported
        1,824 instead of 2,048.
@@ -223,19 +226,31 @@ R23 came from the directed tests for R19 to R22 and is still open.
        after it comes back exact. Passes (``signoff run --only bench``).
    * - R23
      - The plan streams a strip until no cell past the last live column can
-       still be live; the specification cuts the stream at ``J_s = hi + P``,
-       so ``hi`` moves at most ``P`` columns a strip. An alignment that drifts
-       right by two reference bases every 30 rows loses its live tail over
-       many strips: at 24 PEs the model ends the direction at row 809 (best
+       still be live; the specification cut the stream at ``J_s = hi + P``,
+       so ``hi`` moved at most ``P`` columns a strip. An alignment that drifts
+       right by two reference bases every 30 rows lost its live tail over
+       many strips: at 24 PEs the model ended the direction at row 809 (best
        1,303), and without the cut the same seed reaches row 1,920 (best
        3,399).
      - serious
-     - Open. In the model, a band end of ``min(2048, hi + 2P)`` runs the
-       drifting seed as far as no cut does, and the workload seeds at 0.913
-       cells a cycle a PE (limit 0.875). An end decided from a dead column
-       would follow the plan exactly at about the same cost. Either changes
-       the specification's cycle rules and every expected count, so it is
-       left for a later RTL change.
-     - Model tests ``test_band_end_cuts_a_rightward_drift`` (the present rule
-       against no cut) and ``test_band_end_at_two_strips_keeps_the_drift_and_the_rate``.
-       Both pass (pytest). No bench run carries this seed.
+     - The stream ends on a dead tail. Each PE keeps a tail flag, raised
+       when its registered cell is dead and the row above is dead from that
+       column on, which holds for the rest of the row because dead scores
+       never revive. PE 0 takes the row above from row 0 or from the column
+       at which the previous strip's last PE raised its flag. The sequencer
+       stops issuing when it sees the last PE's flag, so
+       ``J_s = min(2048, e_s + P + 5)``. A strip whose predecessor reached
+       2,048 before its flag was seen streams to 2,048. The exact end costs
+       ``P + 6`` columns a strip: 0.905 cells a cycle a PE on the workload
+       (limit 0.875), and the strip-time budget holds only up to 30 PEs
+       (R1).
+     - Model tests ``test_rightward_drift_is_kept`` (3,399 at (1920, 2046),
+       equal to a DP over the whole matrix and to streaming every strip to
+       2,048), ``test_random_homologs_lose_no_live_cell`` and
+       ``test_long_horizontal_gaps_lose_no_live_cell`` (the model against the
+       whole matrix at 24 to 40 PEs), which fail on the old rule; regression
+       seed ``rightward_drift`` and directed seed ``tail_at_column_2048``.
+       Pass (pytest, ``signoff run --only bench``). The old end had also cut
+       three case seeds: ``asymmetric_swapped`` (right best 547, now 814),
+       ``asymmetric_homolog`` (left 424, now 459) and ``score_ceiling`` (left
+       -30,600, now -30,200).

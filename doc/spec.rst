@@ -109,25 +109,48 @@ strip is ``S_last = ceil(2048/P) - 1``. Its rows past 2,048 are dead and count
 nowhere: they never win the max tree and their PEs' outputs are dead.
 
 Each strip streams a run of columns ``b_s`` to ``J_s``, its band, through the PE
-chain. The band follows from the previous strip's bottom row, which for strip 0
-is row 0:
+chain. The band starts from the previous strip's bottom row, which for strip 0
+is row 0, and ends where the strip's own cells show that nothing further right
+can be live.
 
-- ``lb`` is the first live column of the previous bottom row, and ``hi`` the
-  last (lower-bound tracking). For strip 0, ``lb = 0`` and ``hi = L0``.
+- ``lb`` is the first live column of the previous bottom row (lower-bound
+  tracking). For strip 0, ``lb = 0``.
 - ``b_s`` is ``lb`` rounded down to an odd column: ``lb`` itself when ``lb`` is 0 or
   odd, ``lb - 1`` when ``lb`` is even. The extra column then computes dead cells
   only, and is streamed so that slice words are read whole.
-- ``J_s = min(2048, hi + P)``. Along the diagonal PE ``k`` reaches at most
-  column ``hi + k + 1``, so the band moves with the alignment. A horizontal gap
-  that would run past ``J_s`` is cut there: cells beyond ``J_s`` are not
-  computed and count as dead, which keeps the end of the stream known before it
-  is reached. Column 2,048 ends a strip's stream and never a direction.
-  Note that ``hi`` can therefore move at most ``P`` columns a strip, so an
-  alignment that keeps drifting right through deletions wears away its live
-  tail and ends early (Design review record, finding R23, open).
+- The stream goes on until the last PE's tail flag is seen (below), so
+  ``J_s = min(2048, e_s + P + 5)``, where ``e_s`` is the first column at which
+  the last PE raises its flag, and ``J_s = 2048`` when it raises none. Column
+  2,048 ends a strip's stream and never a direction. Cells beyond ``J_s`` are
+  not computed and count as dead, and they are dead in any case.
+
+The tail flag of PE ``k`` at column ``c``, ``tail_k(c)``, states that row
+``i = sP + k + 1`` is dead at every column from ``c`` on. Each PE raises it from
+its own cell and the flag of the row above::
+
+    tail_k(c) = tail_k(c-1) or (cell (i,c) is dead and tail_{k-1}(c))
+
+with ``tail_k(b_s - 1)`` false. The rule is exact because dead scores never
+revive. If ``(i,c)`` is dead and row ``i-1`` is dead from ``c`` on, then
+``(i,c+1)`` has dead left ``H`` and ``E``, a dead diagonal and a dead ``H`` and
+``F`` above, so it is dead too, and so is every later cell of the row. The flag
+of the last PE therefore means that the whole strip is dead from that column on.
+Rows past 2,048 are dead, so their PEs pass the flag on.
+
+PE 0 takes the flag of the row above from the previous bottom row:
+
+- In strip 0 the row above is row 0, which never revives, so
+  ``tail_{-1}(c)`` is true where ``H(0,c)`` is dead, that is for ``c >= L0 + 1``.
+- In a later strip ``tail_{-1}(c)`` is true for ``c >= e_{s-1}``, the column at
+  which the previous strip's last PE raised its flag.
+- When the previous strip's stream reached column 2,048 before its last PE's
+  flag was seen (``e_{s-1} + P + 5 > 2048``, or no flag at all), PE 0 never
+  raises its flag, and the strip streams to 2,048. This is safe, since it only
+  computes dead cells, but it carries on: every later strip of the direction
+  then streams to 2,048 as well.
 
 A strip's bottom row is the output of the last PE. Its live band width is
-``W_s = hi' - lb' + 1`` over its first and last live columns, or 0 when it has
+``W_s = hi - lb + 1`` over its first and last live columns, or 0 when it has
 none (always 0 in the last strip when ``P`` does not divide 2,048). Column 0
 is part of every bottom row. When ``H(i,0)`` is the only live cell of a bottom
 row, ``lb = hi = 0`` and ``W = 1``, and the next strip streams from column 0,
@@ -171,6 +194,15 @@ from address register to PE 0's input register, bank select included.
 The bottom row is observed by the band tracker. What the last PE computes for
 column ``c`` is known to the sequencer from cycle ``iota_s(c) + P + 6``.
 
+A PE updates its tail flag for column ``c`` from its registered cell, one cycle
+after computing it, so PE ``k`` holds ``tail_k(c)`` from cycle
+``iota_s(c) + 6 + k``. The last PE's flag is registered next to the bottom row,
+and the sequencer sees ``tail_{P-1}(c)`` in cycle ``iota_s(c) + P + 6``. It
+issues no column in the first cycle in which it sees the flag set, so the stream
+ends after column ``e_s + P + 5``. The flag of strip ``s`` is seen from cycle
+``tau_s + P + 6`` on, so a stream that does not reach 2,048 has at least
+``P + 6`` columns.
+
 Strip starts
 ~~~~~~~~~~~~
 
@@ -180,8 +212,9 @@ into the PEs.
 Strip ``s+1`` exists when strip ``s`` is not the last and its bottom row holds
 a live cell. It starts at ``tau_{s+1}``, the first cycle that meets all of:
 
-- ``tau_{s+1} >= tau_s + n_s + 4``. Four idle cycles follow a stream, so that
-  the end of strip ``s+1`` is always known when it is reached.
+- ``tau_{s+1} >= tau_s + n_s + 4``. Four idle cycles follow a stream. The
+  sequencer launches a strip only once its issue stage has stopped, and the end
+  of a stream, and with it ``e_s``, is then known.
 - ``tau_{s+1} >= iota_s(lb) + P + 8``, where ``lb`` is the first live column of
   strip ``s``'s bottom row: the band start is known two cycles before, and the
   slice word that holds it has been written.
@@ -193,10 +226,12 @@ a live cell. It starts at ``tau_{s+1}``, the first cycle that meets all of:
 
 The sequencer acts only on what the band tracker has seen. Strip ``s+1``
 starts once ``lb`` is known, and an empty band is declared only when the last
-PE's output for ``J_s`` is known, in cycle ``iota_s(J_s) + P + 6``. In a narrow
-band whose stream ends early, at column 2,048 or at ``J_s``, the last PE can
-reach ``lb`` after the stream rule's bound, and the band start rule then holds
-the next strip back.
+PE's output for ``J_s`` is known, in cycle ``iota_s(J_s) + P + 6``. A stream
+that ends on the tail flag has issued ``lb`` at least ``P + 6`` columns
+earlier, since ``e_s`` lies past the last live column of the bottom row, so the
+stream rule covers the band start rule. In a narrow band whose stream ends at
+column 2,048 the last PE can reach ``lb`` after the stream rule's bound, and the
+band start rule then holds the next strip back.
 
 In a wide band the first rule binds, and a strip costs ``n_s + 4`` or ``n_s + 5``
 cycles. Strip ``s+1`` then starts while the later PEs still work on strip
@@ -211,14 +246,15 @@ cell, so that the running best holds every cell. The seed's result is loaded
 into the result register at the end of cycle ``R = E_left + 1``. The
 seed-to-result cycle count, which the result carries, is ``R - S``.
 
-Example. Take ``P = 32``, ``X = 50``, ``open = 6``, ``extend = 2`` and a right
-extension whose strip 0 bottom row is empty (a vertical gap stays live for 23
-rows only). Row 0 is live up to ``L0 = 23`` (``6 + 2 x 22 = 50``), so strip 0
-streams columns 0 to ``J_0 = 55``, 56 columns from ``tau_0 = S + 33``. Its last
-column is issued in cycle ``S + 88``, and the direction ends in
-``E_right = S + 129``. A left extension with the same shape starts at
-``S + 130`` and ends at ``S + 258``, so ``R = S + 259`` and the result carries
-259.
+Example. Take ``P = 32``, ``X = 50``, ``open = 6``, ``extend = 2``, a query of
+all ``A`` and a reference of all ``C``, so that strip 0's bottom row is empty
+(a vertical gap stays live for 23 rows only). Row 0 is live up to ``L0 = 23``
+(``6 + 2 x 22 = 50``), and no cell of the strip lives past column 23, so the
+last PE raises its flag at ``e_0 = 24`` and strip 0 streams columns 0 to
+``J_0 = 24 + 37 = 61``, 62 columns from ``tau_0 = S + 33``. Its last column is
+issued in cycle ``S + 94``, and the direction ends in ``E_right = S + 135``. A
+left extension with the same shape starts at ``S + 136`` and ends at
+``S + 270``, so ``R = S + 271`` and the result carries 271.
 
 Worked examples
 ---------------
@@ -247,8 +283,10 @@ j      0      1      2      3      4
 H      0      -6     -7     -8     -9
 =====  =====  =====  =====  =====  =====
 
-``L0 = 4``, so strip 0 streams columns 0 to ``J_0 = 36`` from ``tau_0 = 33``.
-PE ``k`` computes column ``c`` in cycle ``33 + c + 4 + k``.
+``L0 = 4``, and strip 0 streams from column 0 in cycle ``tau_0 = 33``. PE ``k``
+computes column ``c`` in cycle ``33 + c + 4 + k``. The match runs along the whole
+diagonal, and the last PE raises its tail flag at ``e_0 = 38``, so the stream
+ends at ``J_0 = 75``.
 
 Column 0 only has the vertical gap from the origin. ``H(i,0) = F(i,0)`` is -6,
 -7, -8 and -9 for rows 1 to 4, computed in cycles 37 to 40. ``H(5,0) = -10`` is
@@ -278,32 +316,42 @@ Band start and end with rounding
 Here ``P = 32`` and ``X = 23``, and the substitution matrix scores +2 for A
 against A and -100 for every other pair. The query is all ``A``. The reference
 starts with four ``C`` and is ``A`` from offset 5 on. Row 0 is live to
-``L0 = 18`` (``-6 - 17 = -23``), so ``J_0 = 50``.
+``L0 = 18`` (``-6 - 17 = -23``).
 
 The best path leaves ``(0,4) = -9`` along the diagonal ``j = i + 4``. In the
 bottom row of strip 0 (row 32), column 24 is reached by a vertical gap of 12
 from the diagonal and holds 14. It is computed in cycle 92 against
 ``best(86) = 37``, a threshold of 14, so it survives. Column 23 holds 11
-against a threshold of 12 and is pruned. The last live column is 50.
+against a threshold of 12 and is pruned.
+
+The diagonal ends the strip at ``(32,36) = 55``. Right of it, row 32 holds
+``91 - c`` up to column 50 against a threshold of ``min(c - 10, 32)``, and its
+horizontal gap then falls from 35 at column 51 to 32 at column 54, which equals
+the threshold set by the best of 55. Column 55 holds 31 and is pruned. Every
+row of the strip is dead from column 55 on, so the last PE raises its flag at
+``e_0 = 55`` and the stream ends at ``J_0 = 55 + 37 = 92``.
 
 =======================  =====
 Strip 0 bottom row
 =======================  =====
 ``lb``                   24
-``hi``                   50
-``W_0``                  27
+``hi``                   54
+``W_0``                  31
+``e_0``                  55
 =======================  =====
 
 Strip 1 therefore starts at ``b_1 = 23``, because 24 is even and is rounded
-down to an odd column. The extra column 23 computes dead cells only. The band
-ends at ``J_1 = 50 + 32 = 82``. The start rules give:
+down to an odd column. The extra column 23 computes dead cells only. The start
+rules give:
 
-- stream: ``tau_0 + n_0 + 4 = 33 + 51 + 4 = 88``
+- stream: ``tau_0 + n_0 + 4 = 33 + 93 + 4 = 130``
 - band start: ``iota_0(24) + P + 8 = 57 + 32 + 8 = 97``
 - query rows: ``tau_0 + 2P = 33 + 64 = 97``
-- parity: ``b_1`` is odd, so ``tau_1 - t_d`` must be even, and 97 - 1 = 96 is.
+- parity: ``b_1`` is odd, so ``tau_1 - t_d`` must be even, and 130 - 1 = 129 is
+  not.
 
-So ``tau_1 = 97``. The bottom row of strip 1 again spans 27 columns, 56 to 82.
+So ``tau_1 = 131``. The bottom row of strip 1 again spans 31 columns, 56 to 86,
+and its stream ends at ``J_1 = 87 + 37 = 124``.
 
 Strip overlap
 ~~~~~~~~~~~~~
@@ -311,26 +359,26 @@ Strip overlap
 With the reset parameters (``X = 50``) and a query equal to the reference for
 all 2,048 offsets, the band is 71 columns wide and the stream rule binds.
 
-=====  =========  =======  =======  =======  ======  ======  =================
-Strip  ``tau_s``  ``b_s``  ``J_s``  ``n_s``  ``lb``  ``hi``  bounds
-=====  =========  =======  =======  =======  ======  ======  =================
-0      33         0        77       78       7       77      none
-1      115        7        109      103      39      109     115, 80, 97
-2      223        39       141      103      71      141     222, 187, 179
-=====  =========  =======  =======  =======  ======  ======  =================
+=====  =========  =======  =======  =======  ======  ======  =======  =================
+Strip  ``tau_s``  ``b_s``  ``J_s``  ``n_s``  ``lb``  ``hi``  ``e_s``  bounds
+=====  =========  =======  =======  =======  ======  ======  =======  =================
+0      33         0        115      116      7       77      78       none
+1      153        7        147      141      39      109     110      153, 80, 97
+2      299        39       179      141      71      141     142      298, 225, 217
+=====  =========  =======  =======  =======  ======  ======  =======  =================
 
 The bounds are those of the stream, band start and query row rules, in that
 order.
 
-Strip 0 issues its last column, 77, in cycle 110, and the last PE computes it
-in cycle 110 + 4 + 31 = 145. Strip 1 starts in cycle 115, the stream bound,
-and its first column reaches PE 0 in cycle 119. From cycle 119 to cycle 145
+Strip 0 issues its last column, 115, in cycle 148, and the last PE computes it
+in cycle 148 + 4 + 31 = 183. Strip 1 starts in cycle 153, the stream bound,
+and its first column reaches PE 0 in cycle 157. From cycle 157 to cycle 183
 the early PEs work on strip 1 while the late PEs finish strip 0. For strip 2
-the stream bound is 222, but ``b_2 = 39`` is odd and 222 - 1 is odd, so the
-parity rule moves the start to 223.
+the stream bound is 298, but ``b_2 = 39`` is odd and 298 - 1 is odd, so the
+parity rule moves the start to 299.
 
 The right extension reaches query offset 2,048 after 64 strips, with a best of
-4,096 at (2048, 2048), and ends in cycle 6,895.
+4,096 at (2048, 2048), and ends in cycle 9,231.
 
 The last strip and rows past 2,048
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,23 +386,25 @@ The last strip and rows past 2,048
 We take ``P = 36``, ``X = 10``, ``open = 6``, ``extend = 0`` and the reset
 matrix, with the query all ``A`` and the reference all ``C``. The best stays at
 the start score 0 and the threshold stays at -10. Row 0 is -6 in every column,
-so ``L0 = 2048`` and ``J_0`` is capped at 2,048: strip 0 streams 2,049 columns
-from ``tau_0 = 37``. From row 4 on only columns 0 (-6, the vertical gap) and 1
-(-9) stay live, so every later strip has ``b = 0``, ``J = 1 + 36 = 37`` and
-``W = 2``.
+so ``L0 = 2048``, PE 0 never sees a dead row above, and strip 0 streams 2,049
+columns from ``tau_0 = 37``. From row 4 on only columns 0 (-6, the vertical gap)
+and 1 (-9) stay live, so every later strip has ``b = 0`` and ``W = 2``. Strip 0's
+stream reached 2,048 without a tail flag, so every later strip streams to
+2,048 as well (section Strips and bands), although only its first two columns
+hold live cells.
 
 ``tau_1 = 37 + 2049 + 4 = 2090`` (stream bound). Its offset from ``t_d`` is
-2,089, odd, as ``b_1 = 0`` requires. Each later strip then starts ``2P = 72``
-cycles after the one before.
+2,089, odd, as ``b_1 = 0`` requires. Each later strip then starts 2,054 cycles
+after the one before, the stream bound plus one cycle for the parity rule.
 
 The last strip is ``S_last = ceil(2048/36) - 1 = 56``. It holds rows 2,017 to
-2,052 and starts in cycle 6,050. PEs 0 to 31 compute rows 2,017 to 2,048, and
+2,052 and starts in cycle 115,060. PEs 0 to 31 compute rows 2,017 to 2,048, and
 row 2,048 ends with -6 and -9 in columns 0 and 1. PEs 32 to 35 hold rows 2,049
 to 2,052, which are dead, so the bottom row of strip 56 is empty and
 ``W_56 = 0``. The direction stops with reason 2 (query end) in cycle
-``iota_56(37) + P + 9 = 6087 + 45 = 6132``. Over both directions the seed
+``iota_56(2048) + P + 9 = 117108 + 45 = 117153``. Over both directions the seed
 counts 56 x 2 strips of ``W = 2`` for ``2 x 56 x 36 x 2 = 8064`` cells, 114 strips,
-and the result carries 12,265 cycles.
+and the result carries 234,307 cycles.
 
 With ``P = 35`` the same case shows the parity rule at the first strip start.
 ``tau_0 = 36`` and the stream bound for strip 1 is 2,089, whose offset 2,088 is
@@ -373,8 +423,9 @@ strip loader shifts the query bases' substitution rows into the PEs and streams
 the reference bases into PE 0, one per cycle, reversed for a left extension.
 The PEs form a systolic chain that computes one anti-diagonal per cycle. The
 X-drop unit reduces every cycle's ``H`` values to the best and its position,
-keeps the running best and broadcasts the threshold, and tracks the band of the
-last PE's output. The last PE writes each bottom row into the score-slice
+keeps the running best and broadcasts the threshold, and tracks the band and
+the tail flag of the last PE's output, which end each strip's stream. The last
+PE writes each bottom row into the score-slice
 store, and PE 0 reads it back during the next strip. The result unit sends the
 result once both directions have finished.
 
@@ -384,7 +435,7 @@ Unit                Module                 Contents
 Window loader       ``xde_window_loader``  record registers, beat buffers, two banks of {reference, query} memories
 Strip loader        ``xde_strip_loader``   reference stream, query rows, row 0
 PE array            ``xde_pe_array``       ``P`` instances of ``xde_pe``
-X-drop unit         ``xde_xdrop``          max tree with position, running best, threshold, band tracker
+X-drop unit         ``xde_xdrop``          max tree with position, running best, threshold, band tracker, tail flag
 Score-slice store   ``xde_slice_store``    2 slices of 4 banks, pair packing, range check
 Sequencer           ``xde_sequencer``      seed, direction and strip control, cycle count
 Result              ``xde_result``         result and output registers
@@ -409,6 +460,13 @@ Pruning is tested against bounds prepared a cycle earlier from the threshold
 compare waits for a subtraction. It holds one query row (five substitution
 scores) active and one in a shadow register, and swaps them when the first
 column of a new strip reaches it, so strips can overlap in the chain.
+
+Each PE also keeps its tail flag in one flop. The flag is updated a cycle after
+the cell from the PE's registered live bit and the flag of the PE above, so
+the prune loop carries no extra logic. PE 0 takes the flag of the row above
+from the sequencer, which registers it with each column: the dead bit of the
+row-0 generator in strip 0, and a compare of the column with ``e_{s-1}`` in
+later strips.
 
 Prune loop
 ~~~~~~~~~~
@@ -452,10 +510,10 @@ Throughput counts ``P * W_s`` cells for each strip and divides by the cycles
 from the first strip's start to the result-register load, over back-to-back
 seeds whose windows were loaded during the previous seed. For one seed the
 cycles are ``R - tau_0`` of the right extension, that is the result's cycle
-count less ``P + 1``. In a wide band a strip streams ``W + P`` columns, one
+count less ``P + 1``. In a wide band a strip streams ``W + 2P + 6`` columns, one
 more when ``b_s`` is rounded down, and then waits 4 cycles, 5 when the parity
-rule moves its successor. It costs ``W + P + 4`` to ``W + P + 6`` cycles for
-``P * W`` cells, so a 512-base band gives about 29.9 cells a cycle at 32 PEs.
+rule moves its successor. It costs ``W + 2P + 10`` to ``W + 2P + 12`` cycles for
+``P * W`` cells, so a 512-base band gives about 21.5 cells a cycle at 24 PEs.
 The requirement is 0.875 cells per cycle per PE.
 
 A seed needs at least 257 stream cycles to load, so seeds that die in their
@@ -467,36 +525,43 @@ Strip-time budget
 
 The requirement for a 512-wide band is ``28 x P / 32`` cells a cycle, so a
 strip of ``P x 512`` cells may take at most 512 / 0.875 = 585 cycles. We derive
-the strip time from the start rules. Strip ``s`` streams
-``n_s = J_s - b_s + 1 = W + P`` columns, one more when ``lb`` is even, and its
-successor starts 4 cycles after the last one, 5 when the parity rule moves it.
-The band start and query row rules do not bind once ``W`` exceeds about
-``P + 8``, because the band start moves about ``P`` columns a strip. A strip
-therefore takes ``W + P + 4`` to ``W + P + 6`` cycles, at most ``518 + P`` for
-``W = 512``. That fits 585 for every ``P`` up to 67, so every ``P`` from 24 to
-40 meets the requirement, and 40 leaves 27 cycles a strip.
+the strip time from the start rules. In a band that follows the diagonal, the
+band start moves about ``P`` columns a strip and the last PE raises its flag
+one column past its last live one, ``e_s = hi_s + 1``. Strip ``s`` then streams
+from ``b_s`` (about ``lb_{s-1}``) to ``J_s = hi_s + P + 6``, which is
+``n_s = W + 2P + 6`` columns, one more when ``lb`` is even. Its successor starts
+4 cycles after the last one, 5 when the parity rule moves it, and the band
+start and query row rules do not bind. A strip therefore takes ``W + 2P + 10``
+to ``W + 2P + 12`` cycles, at most ``524 + 2P`` for ``W = 512``. That fits 585
+for every ``P`` up to 30, so the 24 PEs of the design meet the requirement with
+13 cycles a strip to spare. From 32 PEs up the requirement is not met.
 
-The last PE takes a column ``P - 1`` cycles after PE 0, but that delay does not
-add to the strip time, because the next strip starts while the later PEs
-finish the current one (section Strip overlap). Prefetching is not needed.
+The ``P + 6`` columns past the last live one are the cost of an exact band end.
+The last PE's flag for a column reaches the sequencer ``P + 6`` cycles after the
+column's issue: 4 cycles to PE 0, ``P - 1`` down the chain, one for the flag
+behind its cell and one for the register next to the bottom row. The rest of
+the chain's delay does not add to the strip time, because the next strip starts
+while the later PEs finish the current one (section Strip overlap).
 
-The reference model confirms the budget at every ``P`` from 24 to 40 with an
-exact match and ``X`` set for a steady band of 512 or 513 columns. Every
-steady strip costs ``W + P + 5`` cycles, for example:
+The reference model gives these figures for an exact match over 14 strips with
+``X`` set for a steady band of 512 or 513 columns. At 31 PEs the parity rule
+alternates, the strips cost 584 and 586 cycles, and a band of 512 gives 27.132
+cells a cycle against 27.125.
 
 =====  =====  ================  ===============  ==============
 ``P``  ``W``  cycles a strip    cells a cycle    requirement
 =====  =====  ================  ===============  ==============
-24     513    542               22.72            21.00
-28     513    546               26.31            24.50
-32     513    550               29.85            28.00
-36     513    554               33.34            31.50
-40     513    558               36.77            35.00
+24     513    572               21.52            21.00
+28     513    580               24.77            24.50
+30     513    584               26.35            26.25
+32     513    588               27.92            28.00
+36     513    596               30.99            31.50
+40     513    604               33.97            35.00
 =====  =====  ================  ===============  ==============
 
-The testbench's workload run at ``P = 24`` measures 22.68 cells a cycle (0.945
-a PE) over a mean band of 502.5 columns, including the start and end of every
-direction.
+The testbench's workload run at ``P = 24`` (``signoff run signoff/xde.toml
+--only bench``) measures 21.72 cells a cycle (0.905 a PE) over a mean band of
+504.0 columns, including the start and end of every direction.
 
 Clocks and resets
 -----------------

@@ -89,6 +89,19 @@ def shifted_pair(rng, shift):
     return query, reference
 
 
+def drifting_pair(seed):
+    """The reference holds two extra bases after every 30 query bases, so the alignment
+    drifts right by deletions from the query."""
+    rng = random.Random(seed)
+    query = random_bases(rng, LENGTH + 60)
+    reference = []
+    for i, base in enumerate(query):
+        reference.append(base)
+        if (i + 1) % 30 == 0:
+            reference += [rng.randrange(4), rng.randrange(4)]
+    return query[:LENGTH], reference[:LENGTH]
+
+
 # Parameter sets
 
 def matrix(match, mismatch, n_score):
@@ -184,6 +197,10 @@ def regress_seeds(rng, pe_count):
     reset = m.Params()
     gap_at_x = (reset.xdrop - reset.gap_open) // reset.gap_extend + 1
     add("gap_at_x_drop", "reset", gap_pair(rng, 13, gap_at_x + 1, 60), gap_pair(rng, 13, gap_at_x, 60))
+
+    # A band end of hi + P cut this drift at row 809 on the right. Its own generators keep
+    # the bases of the model's drift test.
+    add("rightward_drift", "reset", drifting_pair(7), drifting_pair(8))
     return cases
 
 
@@ -228,6 +245,35 @@ def column_2048_pair(pe_count, params, rng_seed, before_last):
     raise SystemExit(f"no shift gives a late band start at column 2,048 with NUM_PE = {pe_count}")
 
 
+def tail_edge_pair(pe_count, params, rng_seed):
+    """A shifted match with a strip whose last PE raises its tail flag at 2048 - P - 5, so
+    that the flag is seen in the cycle after column 2,048 is issued and the next strip still
+    gets it."""
+    edge = m.COLUMNS - pe_count - m.TAIL_SEEN + 1
+    s_last = m.last_strip(pe_count)
+    for shift in range(2, params.xdrop - params.gap_open + 2):
+        query, reference = shifted_pair(random.Random(rng_seed), shift)
+        d = m.extend(pe_count, params, [N] + query, [N] + reference, 0, 1)
+        if any(s.tail == edge and s.last == m.COLUMNS and s.index < s_last
+               and d.strips[s.index + 1].above_tail == edge for s in d.strips[:-1]):
+            return query, reference
+    raise SystemExit(f"no shift raises a tail flag at column {edge} with NUM_PE = {pe_count}")
+
+
+def gap_drift_pair(pe_count, params, rng_seed):
+    """Unrelated bases, where a gap costs less than the mismatch it avoids. The alignment
+    steps aside to the next match again and again, drifts right and reaches column 2,048
+    long before the last strip. Several bottom rows are then live at column 2,048, and the
+    strips after them stream to 2,048 without a tail flag."""
+    rng = random.Random(rng_seed)
+    query, reference = random_bases(rng, LENGTH), random_bases(rng, LENGTH)
+    d = m.extend(pe_count, params, [N] + query, [N] + reference, 0, 1)
+    live = [s for s in d.strips[:-1] if s.hi == m.COLUMNS]
+    if len(live) < 2 or d.stop != m.STOP_EMPTY or any(d.strips[s.index + 1].above_tail is not None for s in live):
+        raise SystemExit(f"the gap drift keeps no bottom row live at column 2,048 with NUM_PE = {pe_count}")
+    return query, reference
+
+
 def directed_seeds(rng, pe_count, params):
     cases = []
 
@@ -258,6 +304,13 @@ def directed_seeds(rng, pe_count, params):
     add("late_band_start_at_column_2048", "column_2048",
         column_2048_pair(pe_count, column_2048, rng.getrandbits(32), True),
         column_2048_pair(pe_count, column_2048, rng.getrandbits(32), False))
+
+    # Right: a tail flag seen together with the end of a stream at column 2,048. Left: an
+    # alignment that drifts right through gaps until its bottom rows are live at column
+    # 2,048, so the strips after them get no flag.
+    add("tail_at_column_2048", "column_2048",
+        tail_edge_pair(pe_count, column_2048, rng.getrandbits(32)),
+        gap_drift_pair(pe_count, column_2048, rng.getrandbits(32)))
     return cases
 
 
@@ -336,8 +389,8 @@ def coverage(pe_count, results):
     """How often each sequencer rule and corner case occurs in a set."""
     counts = dict.fromkeys(("stream rule", "band start rule", "query row rule", "parity step",
                             "overlap", "lb even", "b = 0 after strip 0", "J = 2048, more strips",
-                            "last strip empty", "stop 1", "stop 2"), 0)
-    slack, raw = [], []
+                            "no tail flag, more strips", "last strip empty", "stop 1", "stop 2"), 0)
+    raw = []
     for result in results:
         for d in (result.right, result.left):
             counts[f"stop {d.stop}"] += 1
@@ -352,13 +405,12 @@ def coverage(pe_count, results):
                     counts["lb even"] += previous.lb % 2 == 0 and previous.lb > 0
                     counts["b = 0 after strip 0"] += strip.first == 0
                     counts["J = 2048, more strips"] += previous.last == m.COLUMNS
+                    counts["no tail flag, more strips"] += strip.above_tail is None
             counts["last strip empty"] += d.strips[-1].width == 0 and d.stop == m.STOP_QUERY_END
-            if d.margins["band_end"] is not None:
-                slack.append(d.margins["band_end"])
             if d.margins["slice_raw"] is not None:
                 raw.append(d.margins["slice_raw"])
     line = ", ".join(f"{name} {value}" for name, value in counts.items())
-    return f"{line}; least band-end slack {min(slack, default='-')}, least slice RAW margin {min(raw, default='-')}"
+    return f"{line}; least slice RAW margin {min(raw, default='-')}"
 
 
 def workload_figures(pe_count, results):

@@ -21,7 +21,9 @@ RESULT_LOAD = 1           # R = E_left + 1
 SLICE_READ = 4            # PE k computes column c in iota(c) + 4 + k
 PRUNE_LAG = 6             # thr(t) = max(best(t - 6) - X, SCORE_MIN)
 BOTTOM_SEEN = 6           # last PE's column c known from iota(c) + P + 6
+TAIL_SEEN = 6             # last PE's tail flag for column c seen in iota(c) + P + 6
 STREAM_GAP = 4            # tau_{s+1} >= tau_s + n_s + 4
+LAUNCH_AFTER_END = 1      # launch in tau - 1 at least a cycle after the stream's end cycle
 BAND_START_READY = 8      # tau_{s+1} >= iota_s(lb) + P + 8
 ROW_LOAD_STRIPS = 2       # tau_{s+1} >= tau_s + 2P
 DIRECTION_END = 9         # E = iota_s(J_s) + P + 9
@@ -109,10 +111,6 @@ def band_start(lb):
     return lb if lb == 0 or lb % 2 else lb - 1
 
 
-def band_end(hi, pe_count):
-    return min(COLUMNS, hi + pe_count)
-
-
 def last_strip(pe_count):
     return -(-ROWS // pe_count) - 1
 
@@ -122,12 +120,16 @@ class Strip:
     index: int
     tau: int
     first: int                  # b_s
-    last: int = None            # J_s, None until the previous bottom row is complete
+    last: int = None            # J_s, None while the stream runs
     lb: int = None              # first live column of this strip's bottom row
     hi: int = None              # last live column of this strip's bottom row
     lb_seen: int = None
     row_seen: int = None
     bounds: tuple = None        # the three start bounds that gave tau
+    tail: int = None            # first column with the last PE's tail flag set
+    tail_seen: int = None
+    stream_end: int = None      # cycle after the last issue
+    above_tail: int = None      # e_prev, from which PE 0 sees a dead row above; None for never
 
     @property
     def columns(self):
@@ -230,7 +232,7 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
     bottom_h = {-1: np.array([NEG if v == DEAD else v for v in row0], dtype=np.int64)}
     bottom_f = {-1: np.full(COLUMNS + 1, NEG, dtype=np.int64)}
     strips = result.strips
-    strips.append(Strip(0, t_d + P, 0, band_end(l0, P)))
+    strips.append(Strip(0, t_d + P, 0))
 
     # Issue log by cycle - base. Idle slots are marked first so that a PE
     # fed by one sees dead left and diagonal inputs and computes dead cells.
@@ -248,6 +250,7 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
     e1 = h1.copy()
     f1 = h1.copy()
     h2 = h1.copy()
+    tail1 = np.zeros(P, dtype=bool)
     chain_dead = True
     e = np.empty(P, dtype=np.int64)
     f = np.empty(P, dtype=np.int64)
@@ -260,8 +263,24 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
     issuing = 0
     last_issue = None
     last_compute = None
-    margins = {"band_end": None, "slice_raw": None}
+    margins = {"slice_raw": None}
     end = None
+
+    def follow(strip, t):
+        # The next strip is placed once its band start is seen and this stream has ended.
+        tau = next_strip_start(t_d, P, strip, strip.lb)
+        if tau <= t:
+            raise TimingError(f"strip {strip.index + 1} would start before its band start is known")
+        if tau - 1 < strip.stream_end + LAUNCH_AFTER_END:
+            raise TimingError(f"strip {strip.index + 1} launches before the stream of strip {strip.index} has ended")
+        following = Strip(strip.index + 1, tau, band_start(strip.lb), bounds=start_bounds(P, strip, strip.lb),
+                          above_tail=strip.tail if strip.tail_seen is not None
+                          and strip.tail_seen <= strip.stream_end else None)
+        raw = following.issue(following.first) - (strip.issue(following.first) + P + BOTTOM_SEEN)
+        if raw < SLICE_RAW_MARGIN:
+            raise TimingError(f"slice RAW margin {raw} in strip {strip.index + 1}")
+        margins["slice_raw"] = raw if margins["slice_raw"] is None else min(raw, margins["slice_raw"])
+        strips.append(following)
 
     t = strips[0].tau
     while end is None or t <= end - PRUNE_LAG:
@@ -269,41 +288,30 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
         while events and events[0][0] <= t:
             _, kind, s = events.popleft()
             strip = strips[s]
-            if kind == "lb" and s < s_last:
-                tau = next_strip_start(t_d, P, strip, strip.lb)
-                if tau <= t:
-                    raise TimingError(f"strip {s + 1} would start before its band start is known")
-                following = Strip(s + 1, tau, band_start(strip.lb), bounds=start_bounds(P, strip, strip.lb))
-                raw = following.issue(following.first) - (strip.issue(following.first) + P + BOTTOM_SEEN)
-                if raw < SLICE_RAW_MARGIN:
-                    raise TimingError(f"slice RAW margin {raw} in strip {s + 1}")
-                margins["slice_raw"] = raw if margins["slice_raw"] is None else min(raw, margins["slice_raw"])
-                strips.append(following)
+            if kind == "lb" and s < s_last and strip.stream_end is not None:
+                follow(strip, t)
             elif kind == "row":
                 if s == s_last:
                     result.stop = STOP_QUERY_END
                 elif strip.lb is None:
                     result.stop = STOP_EMPTY
-                else:
-                    strips[s + 1].last = band_end(strip.hi, P)
                 if result.stop:
                     end = direction_end(P, strip)
                     if end - PRUNE_LAG < last_compute:
                         raise TimingError("direction ends before the running best holds every cell")
 
-        # Sequencer: column issue
+        # Sequencer: column issue. The stream ends in the cycle in which the last PE's
+        # tail flag is seen, or after column 2,048.
         if issuing < len(strips) and strips[issuing].tau <= t:
             strip = strips[issuing]
             column = strip.first + t - strip.tau
-            if strip.last is None and strip.first + P < column <= COLUMNS:
-                raise TimingError(f"strip {strip.index} column {column} issued before its band end is known")
-            if strip.last is not None and issuing > 0 and strip.first + P < column <= strip.last + 1:
-                slack = t - strips[issuing - 1].row_seen
-                margins["band_end"] = slack if margins["band_end"] is None else min(slack, margins["band_end"])
-
-            # Column 2,048 ends a stream without the band end.
-            if column > (COLUMNS if strip.last is None else strip.last):
+            tail_seen = strip.tail_seen is not None and strip.tail_seen <= t
+            if tail_seen or column > COLUMNS:
+                strip.last = column - 1
+                strip.stream_end = t
                 issuing += 1
+                if strip.lb_seen is not None and strip.lb_seen <= t and strip.index < s_last:
+                    follow(strip, t)
             else:
                 slot = t - base
                 log_strip[slot] = strip.index
@@ -326,8 +334,14 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
                 above_h = bottom_h[s0 - 1][c0]
                 above_f = bottom_f[s0 - 1][c0]
                 corner = NEG if first[0] else bottom_h[s0 - 1][c0 - 1]
+                if s0 == 0:
+                    above_tail = above_h < LIVE_FLOOR
+                else:
+                    from_column = strips[s0].above_tail
+                    above_tail = from_column is not None and c0 >= from_column
             else:
                 above_h = above_f = corner = NEG
+                above_tail = False
 
             np.subtract(h1, go, out=e)
             np.subtract(e1, ge, out=scratch)
@@ -357,6 +371,12 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
             e_out[kill] = NEG
             f_out[kill] = NEG
 
+            # Tail flags: this row and every row above are dead from here on
+            dead = h < LIVE_FLOOR
+            tail = tail1 & ~first
+            tail[0] |= dead[0] & above_tail
+            tail[1:] |= dead[1:] & tail1[:-1]
+
             # Max tree: lowest PE wins a tie, the running best only rises
             k = int(np.argmax(h))
             if h[k] > best:
@@ -376,8 +396,6 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
             if s >= 0:
                 c = int(log_col[low])
                 strip = strips[s]
-                if strip.last is None:
-                    raise TimingError(f"strip {s} reached its bottom row before its band end was known")
                 if s not in bottom_h:
                     bottom_h[s] = np.full(COLUMNS + 1, NEG, dtype=np.int64)
                     bottom_f[s] = np.full(COLUMNS + 1, NEG, dtype=np.int64)
@@ -392,6 +410,9 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
                         strip.lb_seen = seen
                         events.append((seen, "lb", s))
                     strip.hi = c
+                if tail[-1] and strip.tail is None:
+                    strip.tail = c
+                    strip.tail_seen = t - SLICE_READ - (P - 1) + P + TAIL_SEEN
                 if c == strip.last:
                     strip.row_seen = seen
                     events.append((seen, "row", s))
@@ -399,9 +420,11 @@ def extend(pe_count, params, query, reference, start, t_d, trace=None):
 
             h2 = h1
             h1, e1, f1 = h, e_out, f_out
+            tail1 = tail
             chain_dead = False
         elif not chain_dead:
             h1 = e1 = f1 = h2 = np.full(P, NEG, dtype=np.int64)
+            tail1 = np.zeros(P, dtype=bool)
             chain_dead = True
 
         best_at.append(best)

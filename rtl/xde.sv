@@ -108,8 +108,7 @@ module xde
   logic         s2_row0;
   logic         rows_go;
   logic         rows_first;
-  logic [11:0]  row0_hi;
-  logic         row0_done;
+  logic         row0_dead;
   logic [15:0]  row0_h;
 
   // PE array
@@ -121,6 +120,7 @@ module xde
   logic [15:0]  in_up_h;
   logic [15:0]  in_up_f;
   logic         in_strip;
+  logic         in_above_dead;
   logic         row_shift;
   logic         row_in_valid;
   logic [11:0]  row_in_index;
@@ -137,6 +137,7 @@ module xde
   logic [15:0]  out_h;
   logic [15:0]  out_f;
   logic         out_strip;
+  logic         out_tail;
 
   // X-drop unit
   logic [15:0]  best_h;
@@ -144,9 +145,9 @@ module xde
   logic [11:0]  best_col;
   logic         band_lb_known;
   logic [11:0]  band_lb;
-  logic [11:0]  band_hi;
   logic         band_done;
   logic [11:0]  band_w;
+  logic         band_tail;
 
   assign scan_out = '0;
 
@@ -256,11 +257,10 @@ module xde
     .best_col       (best_col),
     .band_lb_known  (band_lb_known),
     .band_lb        (band_lb),
-    .band_hi        (band_hi),
     .band_done      (band_done),
     .band_w         (band_w),
-    .row0_hi        (row0_hi),
-    .row0_done      (row0_done),
+    .band_tail      (band_tail),
+    .row0_dead      (row0_dead),
     .col_launch     (col_launch),
     .col_first      (col_first),
     .col_valid      (col_valid),
@@ -277,6 +277,7 @@ module xde
     .in_last        (in_last),
     .in_col         (in_col),
     .in_strip       (in_strip),
+    .in_above_dead  (in_above_dead),
     .rows_go        (rows_go),
     .rows_first     (rows_first),
     .st_core_init   (st_core_init),
@@ -317,8 +318,7 @@ module xde
     .s2_col       (s2_col),
     .s2_row0      (s2_row0),
     .row0_h       (row0_h),
-    .row0_hi      (row0_hi),
-    .row0_done    (row0_done)
+    .row0_dead    (row0_dead)
   );
 
   // Bottom rows between strips
@@ -345,35 +345,37 @@ module xde
 
   // PE chain
   xde_pe_array u_pe_array (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .in_valid     (in_valid),
-    .in_first     (in_first),
-    .in_last      (in_last),
-    .in_col       (in_col),
-    .in_ref       (in_ref),
-    .in_up_h      (in_up_h),
-    .in_up_f      (in_up_f),
-    .in_strip     (in_strip),
-    .row_shift    (row_shift),
-    .row_in_valid (row_in_valid),
-    .row_in_index (row_in_index),
-    .row_in_sub   (row_in_sub),
-    .gap_open     (work_open),
-    .gap_extend   (work_extend),
-    .thr          (thr),
-    .cell_live    (cell_live),
-    .cell_h       (cell_h),
-    .cell_row     (cell_row),
-    .cell_col     (cell_col),
-    .out_valid    (out_valid),
-    .out_first    (out_first),
-    .out_last     (out_last),
-    .out_col      (out_col),
-    .out_h        (out_h),
-    .out_f        (out_f),
-    .out_strip    (out_strip)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .in_valid      (in_valid),
+    .in_first      (in_first),
+    .in_last       (in_last),
+    .in_col        (in_col),
+    .in_ref        (in_ref),
+    .in_up_h       (in_up_h),
+    .in_up_f       (in_up_f),
+    .in_strip      (in_strip),
+    .in_above_dead (in_above_dead),
+    .row_shift     (row_shift),
+    .row_in_valid  (row_in_valid),
+    .row_in_index  (row_in_index),
+    .row_in_sub    (row_in_sub),
+    .gap_open      (work_open),
+    .gap_extend    (work_extend),
+    .thr           (thr),
+    .cell_live     (cell_live),
+    .cell_h        (cell_h),
+    .cell_row      (cell_row),
+    .cell_col      (cell_col),
+    .out_valid     (out_valid),
+    .out_first     (out_first),
+    .out_last      (out_last),
+    .out_col       (out_col),
+    .out_h         (out_h),
+    .out_f         (out_f),
+    .out_strip     (out_strip),
+    .out_tail      (out_tail)
   );
 
   // Max tree, running best, threshold and band tracker
@@ -393,15 +395,16 @@ module xde
     .out_last      (out_last),
     .out_col       (out_col),
     .out_h         (out_h),
+    .out_tail      (out_tail),
     .thr           (thr),
     .best_h        (best_h),
     .best_row      (best_row),
     .best_col      (best_col),
     .band_lb_known (band_lb_known),
     .band_lb       (band_lb),
-    .band_hi       (band_hi),
     .band_done     (band_done),
-    .band_w        (band_w)
+    .band_w        (band_w),
+    .band_tail     (band_tail)
   );
 
   // Result and output registers

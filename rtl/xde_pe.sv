@@ -3,6 +3,8 @@
 // at once on the unclamped sums, and the prune test compares each candidate's operand with a
 // bound prepared from the threshold a cycle earlier. The diagonal candidate is itself
 // prepared a cycle early, from the upper H and the substitution score of the next column.
+// A tail flag, one cycle behind the cell, records that this row and every row above it in
+// the strip are dead from the current column on.
 module xde_pe (
   input  logic               clk,
   input  logic               rst,
@@ -38,6 +40,9 @@ module xde_pe (
   input  logic signed [15:0] bound_open,
   input  logic signed [15:0] bound_extend,
 
+  // Tail flag of the row above, for the column in the output registers
+  input  logic               above_tail,
+
   // Cell of this cycle, registered
   output logic               cell_live,
   output logic [11:0]        cell_row,
@@ -48,7 +53,8 @@ module xde_pe (
   output logic [11:0]        out_col,
   output logic [2:0]         out_ref,
   output logic signed [15:0] out_h,
-  output logic signed [15:0] out_f
+  output logic signed [15:0] out_f,
+  output logic               tail
 );
 
   localparam logic signed [15:0] DEAD = xde_pkg::DEAD;
@@ -266,5 +272,14 @@ module xde_pe (
 
   assign out_h = h_reg;
   assign out_f = f_reg;
+
+  // Dead tail
+  // Dead cells stay dead, so once this cell is dead and the row above is dead from here on,
+  // so is this row. The flag is taken from the registered cell, off the prune loop.
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      tail <= (tail & !out_first) | (!cell_live & above_tail);
+    end
+  end
 
 endmodule

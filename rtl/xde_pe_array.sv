@@ -1,7 +1,8 @@
 // Systolic chain of NUM_PE processing elements. PE 0 takes the column registered at the
 // array input, and every later PE takes the registered column and scores of the PE above.
 // The prune bounds and gap costs are registered once per group of PEs from the threshold of
-// the next cycle, which keeps the fan-out of the threshold broadcast local.
+// the next cycle, which keeps the fan-out of the threshold broadcast local. Tail flags run
+// down the chain a cycle behind the cells.
 module xde_pe_array
   import xde_pkg::*;
 (
@@ -21,6 +22,7 @@ module xde_pe_array
   input  logic [15:0]              in_up_h,
   input  logic [15:0]              in_up_f,
   input  logic                     in_strip,
+  input  logic                     in_above_dead,
 
   // Query row shift
   input  logic                     row_shift,
@@ -46,7 +48,8 @@ module xde_pe_array
   output logic [11:0]              out_col,
   output logic [15:0]              out_h,
   output logic [15:0]              out_f,
-  output logic                     out_strip
+  output logic                     out_strip,
+  output logic                     out_tail
 );
 
   localparam int GROUP = 4;
@@ -60,6 +63,10 @@ module xde_pe_array
   logic [NUM_PE:0][11:0]  stage_col;
   logic [NUM_PE:0][15:0]  stage_h;
   logic [NUM_PE:0][15:0]  stage_f;
+  logic                   stage_above;
+  logic                   head_tail;
+  logic [NUM_PE-1:0]      tail;
+  logic [NUM_PE-1:0]      above_tail;
 
   logic [NUM_PE-1:0]       next_valid;
   logic [NUM_PE-1:0]       next_first;
@@ -106,6 +113,15 @@ module xde_pe_array
       stage_ref[0] <= in_ref;
       stage_h[0] <= in_up_h;
       stage_f[0] <= in_up_f;
+      stage_above <= in_above_dead;
+    end
+  end
+
+  // PE 0 updates its tail flag a cycle after it computes the cell, so the flag of the row
+  // above is held one more cycle.
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      head_tail <= stage_above;
     end
   end
 
@@ -150,10 +166,12 @@ module xde_pe_array
       assign next_valid[k] = in_valid;
       assign next_first[k] = in_first;
       assign next_ref[k] = in_ref;
+      assign above_tail[k] = head_tail;
     end else begin : g_body
       assign next_valid[k] = stage_valid[k-1];
       assign next_first[k] = stage_first[k-1];
       assign next_ref[k] = stage_ref[k-1];
+      assign above_tail[k] = tail[k-1];
     end
 
     xde_pe u_pe (
@@ -182,6 +200,7 @@ module xde_pe_array
       .bound_diag       (group_diag_bound[k / GROUP]),
       .bound_open       (group_open_bound[k / GROUP]),
       .bound_extend     (group_extend_bound[k / GROUP]),
+      .above_tail       (above_tail[k]),
       .cell_live        (cell_live[k]),
       .cell_row         (cell_row[k]),
       .out_valid        (stage_valid[k+1]),
@@ -191,7 +210,8 @@ module xde_pe_array
       .out_col          (stage_col[k+1]),
       .out_ref          (stage_ref[k+1]),
       .out_h            (stage_h[k+1]),
-      .out_f            (stage_f[k+1])
+      .out_f            (stage_f[k+1]),
+      .tail             (tail[k])
     );
 
     assign cell_h[k] = stage_h[k+1];
@@ -206,5 +226,6 @@ module xde_pe_array
   assign out_col = stage_col[NUM_PE];
   assign out_h = stage_h[NUM_PE];
   assign out_f = stage_f[NUM_PE];
+  assign out_tail = tail[NUM_PE-1];
 
 endmodule

@@ -1,10 +1,10 @@
 // Sequencer. It takes each loaded seed, runs the right and then the left
 // extension, and loads the result. Within a direction it starts the strips
-// under the four start rules, issues one column a cycle from b to J and
-// carries each column down a three-stage pipeline to the PE array input, so
-// that column c of a strip is issued in cycle tau + c - b. The band end of a
-// strip comes from the row-0 generator for strip 0 and from the band tracker
-// for later strips, and the direction ends P + 9 cycles after the last issue.
+// under the four start rules, issues one column a cycle from b and carries
+// each column down a three-stage pipeline to the PE array input, so that
+// column c of a strip is issued in cycle tau + c - b. A stream ends when the
+// last PE's tail flag of the strip is seen, or after column 2048, and the
+// direction ends P + 9 cycles after the last issue.
 module xde_sequencer
   import xde_pkg::*;
 (
@@ -47,13 +47,12 @@ module xde_sequencer
   input  logic [11:0]  best_col,
   input  logic         band_lb_known,
   input  logic [11:0]  band_lb,
-  input  logic [11:0]  band_hi,
   input  logic         band_done,
   input  logic [11:0]  band_w,
+  input  logic         band_tail,
 
   // Row 0
-  input  logic [11:0]  row0_hi,
-  input  logic         row0_done,
+  input  logic         row0_dead,
 
   // Issue stage
   output logic         col_launch,
@@ -76,6 +75,7 @@ module xde_sequencer
   output logic         in_last,
   output logic [11:0]  in_col,
   output logic         in_strip,
+  output logic         in_above_dead,
 
   // Query row loads
   output logic         rows_go,
@@ -103,7 +103,7 @@ module xde_sequencer
   localparam logic [SINCE_W-1:0] STREAM_GAP_DONE = SINCE_W'(3);
   localparam logic [SINCE_W-1:0] END_DUE = SINCE_W'(P + 8);
   localparam logic [19:0] COUNT_MAX = '1;
-  localparam logic [12:0] P13 = 13'(P);
+  localparam logic [11:0] TAIL_LAG = 12'(P + 6);
 
   // Seed control
   logic         start;
@@ -136,13 +136,10 @@ module xde_sequencer
   logic         issuing;
   logic         issue_first;
   logic [11:0]  candidate;
-  logic [12:0]  candidate_less_p;
   logic         candidate_over;
-  logic [11:0]  hold_hi;
-  logic         hold_done;
-  logic [11:0]  end_hi;
-  logic         end_known;
-  logic         in_band;
+  logic         tail_seen;
+  logic         above_known;
+  logic [11:0]  above_from;
   logic         valid0;
   logic         stream_end;
   logic [11:0]  strip_first;
@@ -155,9 +152,13 @@ module xde_sequencer
   logic         s1_strip;
   logic         s1_row0;
   logic         s1_last;
+  logic         s1_above;
   logic         s2_first;
   logic         s2_last;
   logic         s2_strip;
+  logic         s2_above;
+  logic         in_row0;
+  logic         in_above_end;
 
   // Results of the two directions
   logic [15:0]  right_best;
@@ -348,8 +349,8 @@ module xde_sequencer
     end
   end
 
-  // Issue stage. The candidate column is issued when it lies within
-  // min(2048, hi + P), tested as candidate - P <= hi.
+  // Issue stage. The candidate column is issued until the last PE's tail flag
+  // of this strip is seen or the candidate passes 2048.
   always_ff @(posedge clk) begin
     if (rst) begin
       issuing <= 1'b0;
@@ -367,40 +368,25 @@ module xde_sequencer
   always_ff @(posedge clk) begin
     if (launch) begin
       candidate <= col_first;
-      candidate_less_p <= {1'b0, col_first} - P13;
     end else if (valid0) begin
       candidate <= candidate + 12'd1;
-      candidate_less_p <= candidate_less_p + 13'd1;
     end
   end
 
   assign candidate_over = candidate[11] & (candidate[10:0] != 11'd0);
-
-  // Band end of the previous bottom row. The tracker describes it until
-  // P + 6 cycles after this strip's start, so its last value is held then.
-  always_ff @(posedge clk) begin
-    if (!tracker_current) begin
-      hold_hi <= band_hi;
-      hold_done <= band_done;
-    end
-  end
-
-  always_comb begin
-    if (col_row0) begin
-      end_hi = row0_hi;
-      end_known = row0_done;
-    end else if (tracker_current) begin
-      end_hi = hold_hi;
-      end_known = hold_done;
-    end else begin
-      end_hi = band_hi;
-      end_known = band_done;
-    end
-  end
-
-  assign in_band = $signed(candidate_less_p) <= $signed({1'b0, end_hi});
-  assign valid0 = issuing & !candidate_over & in_band;
+  assign tail_seen = tracker_current & band_tail;
+  assign valid0 = issuing & !candidate_over & !tail_seen;
   assign stream_end = issuing & !valid0;
+
+  // Dead tail of this bottom row for the next strip's PE 0. The flag seen
+  // now belongs to the column P + 6 before the candidate. A stream that ends
+  // at 2048 before the flag is seen leaves the next strip without one.
+  always_ff @(posedge clk) begin
+    if (stream_end) begin
+      above_known <= tail_seen;
+      above_from <= candidate - TAIL_LAG;
+    end
+  end
 
   assign col_valid = valid0;
   assign col_index = candidate;
@@ -498,6 +484,7 @@ module xde_sequencer
     s1_col <= candidate;
     s1_strip <= strip_parity;
     s1_row0 <= col_row0;
+    s1_above <= above_known & (candidate >= above_from);
   end
 
   assign s1_last = s1_valid & !valid0;
@@ -508,6 +495,7 @@ module xde_sequencer
     s2_col <= s1_col;
     s2_strip <= s1_strip;
     s2_row0 <= s1_row0;
+    s2_above <= s1_above;
   end
 
   always_ff @(posedge clk) begin
@@ -515,7 +503,12 @@ module xde_sequencer
     in_last <= s2_last;
     in_col <= s2_col;
     in_strip <= s2_strip;
+    in_row0 <= s2_row0;
+    in_above_end <= s2_above;
   end
+
+  // Strip 0 sees row 0, which is dead from its first dead column on
+  assign in_above_dead = in_row0 ? row0_dead : in_above_end;
 
   // Counters
   always_ff @(posedge clk) begin
@@ -574,11 +567,9 @@ module xde_sequencer
     end
   end
 
-  // The band end must be known whenever a candidate lies past hi + P, so no
-  // issue cycle ever waits for the tracker.
+  // An empty band is only declared once the last column has passed the tracker
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(issuing & !candidate_over & !in_band) | end_known);
       assert (!(ending & (since_end == END_DUE)) | band_done | ending_last);
     end
   end

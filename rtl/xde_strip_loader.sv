@@ -42,8 +42,7 @@ module xde_strip_loader
   input  logic [11:0]  s2_col,
   input  logic         s2_row0,
   output logic [15:0]  row0_h,
-  output logic [11:0]  row0_hi,
-  output logic         row0_done
+  output logic         row0_dead
 );
 
   localparam int P = NUM_PE;
@@ -227,21 +226,7 @@ module xde_strip_loader
     end
   end
 
-  // Last live column of row 0 so far, for the band end of strip 0
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row0_hi <= '0;
-      row0_done <= 1'b0;
-    end else if (s2_valid & s2_row0) begin
-      if (s2_col == 12'd0) begin
-        row0_hi <= '0;
-        row0_done <= 1'b0;
-      end else if (row0_live_next) begin
-        row0_hi <= s2_col;
-      end else begin
-        row0_done <= 1'b1;
-      end
-    end
-  end
+  // Row 0 never revives, so a dead column is the start of its dead tail
+  assign row0_dead = !row0_live;
 
 endmodule

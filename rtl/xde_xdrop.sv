@@ -2,7 +2,8 @@
 // position, with ties going to the lower PE, and the next stage raises the running best and
 // the threshold together when that H is strictly greater. A cell computed in cycle u thus
 // reaches the threshold register at the end of u+4, and the PEs use it in cycle u+6. The
-// band tracker follows the live columns of the bottom row passing the last PE.
+// band tracker follows the live columns of the bottom row passing the last PE, and the last
+// PE's tail flag, which trails its cell by a cycle, is registered beside it.
 module xde_xdrop
   import xde_pkg::*;
 (
@@ -29,6 +30,7 @@ module xde_xdrop
   input  logic                     out_last,
   input  logic [11:0]              out_col,
   input  logic [15:0]              out_h,
+  input  logic                     out_tail,
 
   // Threshold and running best
   output logic [15:0]              thr,
@@ -39,9 +41,9 @@ module xde_xdrop
   // Band of the bottom row
   output logic                     band_lb_known,
   output logic [11:0]              band_lb,
-  output logic [11:0]              band_hi,
   output logic                     band_done,
-  output logic [11:0]              band_w
+  output logic [11:0]              band_w,
+  output logic                     band_tail
 );
 
   // The tree always has six levels, two per stage, so the loop lag does not depend on
@@ -207,13 +209,11 @@ module xde_xdrop
       band_lb_known <= 1'b0;
       band_done <= 1'b0;
       band_lb <= '0;
-      band_hi <= '0;
       band_w <= '0;
     end else if (bottom_valid) begin
       band_lb_known <= known_before | bottom_live;
       band_done <= bottom_last;
       if (bottom_live) begin
-        band_hi <= bottom_col;
         if (known_before) begin
           band_w <= bottom_col - band_lb + 12'd1;
         end else begin
@@ -223,6 +223,13 @@ module xde_xdrop
       end else if (!known_before) begin
         band_w <= '0;
       end
+    end
+  end
+
+  // Tail flag of the last PE, for the column in the bottom row register
+  always_ff @(posedge clk) begin
+    if (bottom_valid) begin
+      band_tail <= out_tail;
     end
   end
 

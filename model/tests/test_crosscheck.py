@@ -33,71 +33,97 @@ def plain_extend(P, params, query, reference, h00, t_d):
     def code(base):
         return min(base & 7, 4)
 
-    strips = [dict(tau=t_d + P, b=0, J=min(2048, l0 + P), lb=None, hi=None)]
+    strips = [dict(tau=t_d + P, b=0, J=None, lb=None, hi=None, lb_seen=None,
+                   tail=None, tail_seen=None, end=None, above=None)]
+    tails = {}
     best, pos = h00, (0, 0)
     history = {}
     end = None
     stop = 0
-    done = 0
+    streaming = 0
     t = t_d + P
+
+    def place_next(s):
+        # once the band start is seen and the stream has ended
+        strip = strips[s]
+        lb = strip["lb"]
+        b = lb if lb == 0 or lb % 2 else lb - 1
+        tau = max(strip["end"] + 4,
+                  strip["tau"] + lb - strip["b"] + P + 8,
+                  strip["tau"] + 2 * P)
+        if (tau - t_d) % 2 != (1 if b == 0 else 0):
+            tau += 1
+        above = strip["tail"] if strip["tail_seen"] is not None and strip["tail_seen"] <= strip["end"] else None
+        strips.append(dict(tau=tau, b=b, J=None, lb=None, hi=None, lb_seen=None,
+                           tail=None, tail_seen=None, end=None, above=above))
+
     while end is None or t <= end - 6:
+        # the stream ends when the last PE's tail flag is seen, or past column 2,048
+        if streaming < len(strips) and strips[streaming]["tau"] <= t:
+            strip = strips[streaming]
+            c = t - strip["tau"] + strip["b"]
+            if (strip["tail_seen"] is not None and strip["tail_seen"] <= t) or c > 2048:
+                strip["J"], strip["end"] = c - 1, t
+                if strip["lb_seen"] is not None and streaming < s_last:
+                    place_next(streaming)
+                streaming += 1
         thr = max(history.get(t - 6, h00) - x, -32767)
         computed = []
-        while strips[done]["J"] is not None and t > strips[done]["tau"] + strips[done]["J"] - strips[done]["b"] + P + 10:
-            done += 1
-        for s, strip in enumerate(strips[done:], start=done):
-            # without J the sequencer streams no further than b + P
-            stream_end = strip["J"] if strip["J"] is not None else min(2048, strip["b"] + P)
+        for s, strip in enumerate(strips):
+            issued = strip["J"] if strip["J"] is not None else t - strip["tau"] + strip["b"]
             for k in range(P):
                 c = t - 4 - k - strip["tau"] + strip["b"]
-                if not strip["b"] <= c <= stream_end:
+                if not strip["b"] <= c <= issued:
                     continue
                 i = s * P + k + 1
-                if i > 2048:
-                    continue
-                left, up, diag = cell(i, c - 1), cell(i - 1, c), cell(i - 1, c - 1)
-                if c == strip["b"]:
-                    left, diag = (DEAD, DEAD, DEAD), (DEAD, DEAD, DEAD)
-                e = max(add(left[0], -go), add(left[1], -ge))
-                f = max(add(up[0], -go), add(up[2], -ge))
-                d = add(diag[0], params.sub[5 * code(query[i]) + code(reference[c])])
-                h = max(d, e, f)
-                if h < thr:
+                if i <= 2048:
+                    left, up, diag = cell(i, c - 1), cell(i - 1, c), cell(i - 1, c - 1)
+                    if c == strip["b"]:
+                        left, diag = (DEAD, DEAD, DEAD), (DEAD, DEAD, DEAD)
+                    e = max(add(left[0], -go), add(left[1], -ge))
+                    f = max(add(up[0], -go), add(up[2], -ge))
+                    d = add(diag[0], params.sub[5 * code(query[i]) + code(reference[c])])
+                    h = max(d, e, f)
+                    if h < thr:
+                        h = e = f = DEAD
+                else:
                     h = e = f = DEAD
-                computed.append((k, i, c, h, e, f))
-        for k, i, c, h, e, f in computed:
-            cells[(i, c)] = (h, e, f)
-        for k, i, c, h, e, f in sorted(computed):
+                computed.append((k, i, c, h, e, f, s))
+        for k, i, c, h, e, f, s in computed:
+            if i <= 2048:
+                cells[(i, c)] = (h, e, f)
+        for k, i, c, h, e, f, s in sorted(computed):
             if h > best:
                 best, pos = h, (i, c)
         history[t] = best
 
+        # tail flags: row i and every row of the strip above it are dead from column c on
+        for k, i, c, h, e, f, s in sorted(computed):
+            strip = strips[s]
+            if k == 0:
+                above = cell(0, c)[0] == DEAD if s == 0 else strip["above"] is not None and c >= strip["above"]
+            else:
+                above = tails.get((s, k - 1, c), False)
+            flag = (c > strip["b"] and tails.get((s, k, c - 1), False)) or (h == DEAD and above)
+            tails[(s, k, c)] = flag
+            if k == P - 1 and flag and strip["tail"] is None:
+                strip["tail"], strip["tail_seen"] = c, t + 3
+
         # the bottom row of each strip, seen three cycles later
-        for s, strip in enumerate(strips[done:], start=done):
-            if strip["J"] is None:
-                continue
+        for s, strip in enumerate(strips):
             row = (s + 1) * P
             c = t - P - 6 - strip["tau"] + strip["b"]
-            if strip["b"] <= c <= strip["J"]:
+            if strip["b"] <= c <= (strip["J"] if strip["J"] is not None else 2048):
                 if row <= 2048 and cell(row, c)[0] != DEAD:
                     if strip["lb"] is None:
-                        strip["lb"] = c
-                        if s < s_last:
-                            lb = c
-                            b = lb if lb == 0 or lb % 2 else lb - 1
-                            tau = max(strip["tau"] + strip["J"] - strip["b"] + 5,
-                                      strip["tau"] + lb - strip["b"] + P + 8,
-                                      strip["tau"] + 2 * P)
-                            if (tau - t_d) % 2 != (1 if b == 0 else 0):
-                                tau += 1
-                            strips.append(dict(tau=tau, b=b, J=None, lb=None, hi=None))
+                        strip["lb"], strip["lb_seen"] = c, t
+                        if s < s_last and strip["end"] is not None:
+                            place_next(s)
                     strip["hi"] = c
                 if c == strip["J"]:
                     if s == s_last or strip["lb"] is None:
                         stop = 2 if s == s_last else 1
                         end = strip["tau"] + strip["J"] - strip["b"] + P + 9
-                    else:
-                        strips[s + 1]["J"] = min(2048, strip["hi"] + P)
         t += 1
 
     shapes = [(st["tau"], st["b"], st["J"], st["lb"], st["hi"]) for st in strips]

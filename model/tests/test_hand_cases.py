@@ -75,22 +75,25 @@ def test_row_zero_cases():
 def test_short_exact_match():
     # X = 10: best 20 at (10,10), thr 10 from then on, so the vertical gap
     # from (10,10) lives to row 15 only and strip 0's bottom row (32) is empty.
-    # L0 = 5 (-6 - 4 = -10), J_0 = 37, tau_0 = 33, last issue 33 + 37 = 70,
-    # E_right = 70 + 32 + 9 = 111. Left from 112: tau_0 = 144, last issue
-    # 181, E_left = 222, R = 223.
+    # L0 = 5 (-6 - 4 = -10). The horizontal gap from (10,10) reaches (10,15) = 10,
+    # the last live cell right of the block, so every row is dead from column 16:
+    # e_0 = 16, J_0 = 16 + 37 = 53, tau_0 = 33, last issue 33 + 53 = 86,
+    # E_right = 86 + 32 + 9 = 127. Left from 128: tau_0 = 160, last issue
+    # 213, E_left = 254, R = 255.
     q = offsets(BLOCK, A)[1:]
     r = offsets(BLOCK, C)[1:]
     seed = m.Seed.from_offsets(0x123456, 0, 0, q, r, q, r)
     result = m.run_seed(32, m.Params(xdrop=10), seed)
     right, left = result.right, result.left
     assert (right.best, right.query_end, right.reference_end) == (20, 10, 10)
-    assert (right.stop, right.l0, right.end) == (1, 5, 111)
-    assert strip_shapes(right) == [(33, 0, 37, None, None, 0)]
-    assert (left.best, left.query_end, left.reference_end, left.end) == (20, 10, 10, 222)
-    assert result.count == 223
+    assert (right.stop, right.l0, right.end) == (1, 5, 127)
+    assert right.strips[0].tail == 16
+    assert strip_shapes(right) == [(33, 0, 53, None, None, 0)]
+    assert (left.best, left.query_end, left.reference_end, left.end) == (20, 10, 10, 254)
+    assert result.count == 255
     assert (result.cells, result.strip_count) == (0, 2)
     expected = (0x123456 | 20 << 24 | 20 << 40 | 10 << 56 | 10 << 68 | 10 << 80 | 10 << 92
-                | 1 << 104 | 1 << 106 | 223 << 108)
+                | 1 << 104 | 1 << 106 | 255 << 108)
     assert result.word == expected
 
 
@@ -153,25 +156,25 @@ def test_prune_lag_of_five_would_prune(monkeypatch):
 # Cycle timing
 
 def test_timing_example_of_the_specification():
-    # P = 32, L0 = 45: strip 0 streams 0 to 77 from S + 33, ends in S + 151.
-    # A left extension of the same shape runs from S + 152 to S + 302.
-    P = 32
-    right = m.Strip(0, 1 + P, 0, m.band_end(45, P))
-    assert right.last == 77
-    assert right.issue(right.last) == 110
-    e_right = m.direction_end(P, right)
-    assert e_right == 151
-    left = m.Strip(0, e_right + m.LEFT_START + P, 0, 77)
-    e_left = m.direction_end(P, left)
-    assert e_left == 302
-    assert e_left + m.RESULT_LOAD == 303
+    # P = 32, X = 50, open 6, extend 2, query all A, reference all C. L0 = 23 and
+    # no cell lives past column 23, so e_0 = 24 and strip 0 streams 0 to 61 from
+    # S + 33. Its last column is issued in S + 94 and the direction ends in S + 135.
+    # A left extension of the same shape runs from S + 136 to S + 270.
+    q, r = [A] * m.ROWS, [C] * m.ROWS
+    result = m.run_seed(32, m.Params(gap_extend=2), m.Seed.from_offsets(1, 0, 0, q, r, q, r))
+    right, left = result.right, result.left
+    assert (right.l0, right.strips[0].tail, right.strips[0].last) == (23, 24, 61)
+    assert right.strips[0].issue(61) == 94
+    assert right.end == 135
+    assert (left.t_d, left.end) == (136, 270)
+    assert result.count == 271
 
 
 @pytest.mark.parametrize("params, count", [
-    # extend 2: L0 = 23, J_0 = 55, E_right = 33 + 55 + 41 = 129, R = 259
-    (m.Params(gap_extend=2), 259),
-    # X = 20: L0 = 15, J_0 = 47, E_right = 121, R = 243
-    (m.Params(xdrop=20), 243),
+    # extend 2: L0 = 23, e_0 = 24, J_0 = 61, E_right = 33 + 61 + 41 = 135, R = 271
+    (m.Params(gap_extend=2), 271),
+    # X = 20: L0 = 15, e_0 = 16, J_0 = 53, E_right = 127, R = 255
+    (m.Params(xdrop=20), 255),
 ])
 def test_empty_first_strip_both_ways(params, count):
     # Query all A, reference all C: every diagonal step costs 3, and no path
@@ -196,73 +199,82 @@ def test_band_start_rounding_in_a_strip():
     # diagonal cell (i, i+4) computed in cycle 2i + 40. For c = 24 that is
     # i = 23, best 37, thr 14, and H = 14 survives. For c = 23 thr = 12 and
     # H = 11 is pruned. Right of the diagonal, (32, c) = 91 - c against
-    # thr = c - 10 holds up to c = 50 = J_0.
-    # So lb = 24, hi = 50, W = 27 and b_1 = 23 (odd), J_1 = 82.
-    # tau_1 = max(33 + 51 + 4, 33 + 24 + 32 + 8, 33 + 64) = 97, odd as b_1 is odd.
+    # thr = min(c - 10, 32) holds up to c = 50. The best reaches 55 at (32,36), and
+    # the horizontal gap of row 32 then runs 35, 34, 33, 32 in columns 51 to 54,
+    # with 31 pruned at column 55. Every row is dead from 55, so e_0 = 55, J_0 = 92.
+    # So lb = 24, hi = 54, W = 31 and b_1 = 23 (odd).
+    # tau_1 = max(33 + 93 + 4, 33 + 24 + 32 + 8, 33 + 64) = 130, moved to 131 by parity.
     sub = [-100] * 25
     sub[0] = 2
     params = m.Params(xdrop=23, sub=tuple(sub))
-    d = m.extend(32, params, offsets([], A), [N, C, C, C, C] + [A] * (m.ROWS - 4), 0, 1)
-    assert strip_shapes(d)[:2] == [(33, 0, 50, 24, 50, 27), (97, 23, 82, 56, 82, 27)]
-    assert d.strips[1].bounds == (88, 97, 97)
+    trace = {}
+    d = m.extend(32, params, offsets([], A), [N, C, C, C, C] + [A] * (m.ROWS - 4), 0, 1, trace)
+    assert [trace[(32, c)][0] for c in (50, 51, 54, 55)] == [41, 35, 32, m.DEAD]
+    assert d.strips[0].tail == 55
+    assert strip_shapes(d)[:2] == [(33, 0, 92, 24, 54, 31), (131, 23, 124, 56, 86, 31)]
+    assert d.strips[1].bounds == (130, 97, 97)
 
 
 # Column 2,048 and the last strip
 
 def flat_gap_run(P):
     # Open 6, extend 0, X = 10, query all A, reference all C. The best stays
-    # 0 and thr stays -10. Row 0 is -6 to column 2,048, so J_0 is capped at
-    # 2,048. Column 0 carries -6 down every row and column 1 carries -9
-    # (diagonal from column 0), while column 2 is -12 from row 4 on. So
-    # every bottom row holds columns 0 and 1 (W = 2), every later strip
-    # has b = 0 and J = 1 + P, and the direction runs to the last strip.
+    # 0 and thr stays -10. Row 0 is -6 to column 2,048, so PE 0 of strip 0
+    # never sees a dead row above and the stream runs to 2,048. Column 0
+    # carries -6 down every row and column 1 carries -9 (diagonal from
+    # column 0), while column 2 is -12 from row 4 on. So every bottom row
+    # holds columns 0 and 1 (W = 2), every later strip has b = 0, and the
+    # direction runs to the last strip. No strip gets a tail flag from the
+    # one before, so every stream runs to 2,048.
     q, r = [A] * m.ROWS, [C] * m.ROWS
     seed = m.Seed.from_offsets(2, 0, 0, q, r, q, r)
     return m.run_seed(P, m.Params(xdrop=10, gap_extend=0), seed)
 
 
-def test_band_end_capped_at_column_2048():
+def test_stream_to_column_2048_carries_on():
     # P = 32: tau_0 = 33, n_0 = 2049, tau_1 = 33 + 2049 + 4 = 2086 (odd
-    # offset 2085 for b = 0), then tau_{s+1} = tau_s + 64 (rule 3).
-    # tau_63 = 2086 + 62 * 64 = 6054, E = 6054 + 33 + 41 = 6128.
-    # Left: t_d = 6129, E = 12256, R = 12257.
+    # offset 2085 for b = 0), then tau_{s+1} = tau_s + 2049 + 4 + 1 (parity).
+    # tau_63 = 2086 + 62 * 2054 = 129434, E = 129434 + 2048 + 41 = 131523.
+    # Left: t_d = 131524, E = 263046, R = 263047.
     result = flat_gap_run(32)
     right = result.right
-    assert strip_shapes(right)[:3] == [(33, 0, 2048, 0, 1, 2), (2086, 0, 33, 0, 1, 2),
-                                       (2150, 0, 33, 0, 1, 2)]
-    assert (len(right.strips), right.stop, right.end) == (64, 2, 6128)
+    assert strip_shapes(right)[:3] == [(33, 0, 2048, 0, 1, 2), (2086, 0, 2048, 0, 1, 2),
+                                       (4140, 0, 2048, 0, 1, 2)]
+    assert all(s.tail is None and s.above_tail is None for s in right.strips)
+    assert (len(right.strips), right.stop, right.end) == (64, 2, 131523)
     assert (right.best, right.query_end, right.reference_end) == (0, 0, 0)
-    assert result.count == 12257
+    assert result.count == 263047
     assert (result.cells, result.strip_count) == (2 * 64 * 32 * 2, 128)
 
 
 def test_rows_past_2048_with_36_pe():
     # S_last = 56 holds rows 2,017 to 2,052. tau_1 = 37 + 2053 = 2090,
-    # then +72 a strip: tau_56 = 2090 + 55 * 72 = 6050, E = 6050 + 37 + 45
-    # = 6132. Row 2,052 is dead, so W_56 = 0. R = 6133 + 6131 + 1 = 12265.
+    # then +2054 a strip: tau_56 = 2090 + 55 * 2054 = 115060,
+    # E = 115060 + 2048 + 45 = 117153. Row 2,052 is dead, so W_56 = 0.
+    # R = 117154 + 117152 + 1 = 234307.
     result = flat_gap_run(36)
     right = result.right
-    assert (len(right.strips), right.stop, right.end) == (57, 2, 6132)
-    assert strip_shapes(right)[-1] == (6050, 0, 37, None, None, 0)
-    assert result.count == 12265
+    assert (len(right.strips), right.stop, right.end) == (57, 2, 117153)
+    assert strip_shapes(right)[-1] == (115060, 0, 2048, None, None, 0)
+    assert result.count == 234307
     assert result.cells == 2 * 56 * 36 * 2
 
 
 def test_rows_past_2048_with_35_pe():
     # tau_0 = 36 (offset 35). tau_1 = 36 + 2053 = 2089 has offset 2088,
-    # even, but b_1 = 0 needs odd, so tau_1 = 2090. Then +70 a strip:
-    # tau_58 = 2090 + 57 * 70 = 6080, E = 6080 + 36 + 44 = 6160.
-    # Strip 58 holds rows 2,031 to 2,065. R = 6161 + 6159 + 1 = 12321.
+    # even, but b_1 = 0 needs odd, so tau_1 = 2090. Then +2054 a strip:
+    # tau_58 = 2090 + 57 * 2054 = 119168, E = 119168 + 2048 + 44 = 121260.
+    # Strip 58 holds rows 2,031 to 2,065. R = 121261 + 121259 + 1 = 242521.
     trace = {}
     q, r = [N] + [A] * m.ROWS, [N] + [C] * m.ROWS
     d = m.extend(35, m.Params(xdrop=10, gap_extend=0), q, r, 0, 1, trace)
-    assert (len(d.strips), d.stop, d.end) == (59, 2, 6160)
-    assert strip_shapes(d)[-1] == (6080, 0, 36, None, None, 0)
+    assert (len(d.strips), d.stop, d.end) == (59, 2, 121260)
+    assert strip_shapes(d)[-1] == (119168, 0, 2048, None, None, 0)
     assert d.strips[1].tau == 2090
     assert trace[(2048, 0)][0] == -6
     assert max(i for i, _ in trace) == 2048
     result = flat_gap_run(35)
-    assert result.count == 12321
+    assert result.count == 242521
     assert result.cells == 2 * 58 * 35 * 2
 
 
