@@ -14,7 +14,7 @@ tests show that the model and the RTL follow it. For R22 the interface already
 had the block's side, and the integration notes now give the dispatcher's.
 R23 came from the directed tests for R19 to R22. Its fix changed the
 specification's band end, the model and the RTL, and every expected cycle
-count with them.
+count with them. R24 came from the fix of R23 and is open.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +254,19 @@ count with them.
        three case seeds: ``asymmetric_swapped`` (right best 547, now 814),
        ``asymmetric_homolog`` (left 424, now 459) and ``score_ceiling`` (left
        -30,600, now -30,200).
+   * - R24
+     - Found while fixing R23. Once a strip's stream reaches column 2,048
+       before its last PE's tail flag is seen, the next strip has no tail
+       column for PE 0, so it streams to 2,048, and so does every later strip
+       of the direction. No live cell is lost, but a direction that touches
+       column 2,048 early keeps streaming the whole width: in the
+       specification's example at 36 PEs the seed takes 234,307 cycles,
+       against 12,265 with the fixed end of R23's old rule.
+     - minor
+     - Open. PE 0 can also take the previous bottom row's last live column
+       plus one as its tail column once the band tracker has seen the whole
+       row, since a late flag only lengthens a stream. Not built; the
+       workload (bands near 512, far from column 2,048) is not affected.
+     - Directed seed ``band_at_column_2048`` shows the cost (left direction
+       about 190,000 cycles, equal on RTL and model). No test holds a bound
+       on it.
