@@ -110,7 +110,8 @@ include flow/handoff.mk
 include flow/checks.mk
 
 # Sign-off from a clean checkout: the kit through the views, the project's own checks, then
-# the sign-off run last, since a failing verdict stops make. The placement targets are held on
+# the sign-off run last, since a failing verdict stops make. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv. The placement targets are held on
 # the placed database and the scan shift runs on the final one, with the chains that views traced.
 .PHONY: signoff
 signoff:
@@ -120,7 +121,7 @@ signoff:
 	$(MAKE) check-scan check-scan-selftest SCAN_ODB=$(BUILD_DIR)/final.odb \
 		SCAN_CHAINS=$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
 	$(MAKE) check-fourstate check-fourstate-selftest
-	signoff run signoff/xde.toml --out build/signoff/xde -j $(THREADS)
+	signoff run signoff/xde.toml --out build/signoff/xde -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # CI: the function checks and the flow through global placement, side by side
 SIGNOFF_THREADS ?= 4

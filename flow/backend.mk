@@ -5,7 +5,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .spef _scan_chains.txt)
 
-.PHONY: cts route eco finish views
+.PHONY: cts hold-classes route eco finish views
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -16,6 +16,12 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+# hold buffers of the clock stage by endpoint class
+hold-classes: $(BUILD_DIR)/reports/hold_classes.rpt
+
+$(BUILD_DIR)/reports/hold_classes.rpt: $(BUILD_DIR)/cts.odb flow/hold_classes.tcl $(BACKEND_COMMON)
+	$(OPENROAD) -log $(LOGS)/hold_classes.log flow/hold_classes.tcl
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl

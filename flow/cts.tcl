@@ -19,6 +19,84 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins set aside"
 
+# Clock gate clones. One gate loads the query rows' shadow registers of all 24 PEs (1,272
+# flops), and the tree builder gave it one subtree across the array, whose registers arrived
+# over 80 ps at SS. Each PE copies its shadow row into its working row behind a gate of its own
+# (53 flops), so the copies between the two branches took about 1,750 hold buffers. A gate with
+# more than gate_cluster registers is split by location, by halving the longer side of its
+# registers' bounding box, into clones that share its enable and test enable. Each clone sits
+# among its registers and becomes a sink of the register tree beside the PE's own gates.
+set gate_cluster 64
+
+proc split_by_location {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [split_by_location $low $limit] [split_by_location $high $limit]]
+}
+
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gate_clones 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] <= $gate_cluster} continue
+    set groups [split_by_location $sinks $gate_cluster]
+    set index 0
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        if {$index == 0} {
+            $inst setLocation $x $y
+        } else {
+            set clone [odb::dbInst_create $block $master [$inst getName]_clone_$index]
+            set clone_net [odb::dbNet_create $block [$inst getName]_clone_${index}_net]
+            $clone_net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr gate_clones
+        }
+        incr index
+    }
+    incr split_gates
+}
+detailed_placement
+puts "cts: $split_gates clock gates split into $gate_clones more clones of at most $gate_cluster registers"
+
 # Tree. Wires are estimated on M5, the middle of the clock layers M4 to M7. A leaf BUFx4 with
 # 20 clock pins (10 fF) and 30 um of wire (5 fF) gives about 55 ps of slew at SS and 40 ps at
 # TT, within the 60 ps limit at the registers. Clock buffers are LVT. The builder's dummy
@@ -97,6 +175,106 @@ foreach clock {core_clk ctl_clk} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Gated branches. The tree builder takes each clock gate's CLK pin as one sink and allows for
+# the gate and its subtree only roughly: the registers behind the 164 gates arrived 430 to
+# 511 ps at SS against a mean of 439 ps for all core_clk registers, and the paths between
+# branches took about 3,000 of the 5,900 hold buffers. Each gate whose registers' mean is off
+# their clock's mean by more than gate_tolerance moves. An early one gets BUFx4 stages ahead of
+# its CLK pin, and a late one takes its clock from a nearby net of the tree that is earlier by
+# the difference.
+source flow/scan_stitch.tcl
+
+proc sta_pin {iterm} {
+    set name [string map {[ \[ ] \]} [[$iterm getInst] getName]]
+    return [get_pins $name/[[$iterm getMTerm] getName]]
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending hop]
+        if {$hop eq "NULL"} continue
+        foreach iterm [$hop getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+set gate_tolerance 12
+set gate_reach 40
+set gate_stage 24
+set clock_means [dict create core_clk [mean_clock_arrival core_clk SS] ctl_clk [mean_clock_arrival ctl_clk SS]]
+set gate_report [open $reports/cts_gates.txt w]
+set gates_delayed 0
+set gates_moved 0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set clock_pin [$inst findITerm CLK]
+    set clock [clock_port $clock_pin]
+    if {$clock eq ""} {
+        puts $gate_report "[$inst getName] no clock port found, left as built"
+        continue
+    }
+    set offset [expr {[mean_arrival $sinks] - [dict get $clock_means $clock]}]
+    set action none
+    if {$offset < -$gate_tolerance} {
+        set stages [expr {max(1, round(-$offset / double($gate_stage)))}]
+        lassign [pin_location $clock_pin] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            add_clock_buffer gate_delay_$gate_buffers [$clock_pin getNet] [list $clock_pin] $x $y
+            incr gate_buffers
+        }
+        incr gates_delayed
+        set action "$stages stages"
+    } elseif {$offset > $gate_tolerance} {
+        set want [expr {[get_property [sta_pin $clock_pin] arrival_max_rise] - $offset}]
+        lassign [pin_location $clock_pin] pin_x pin_y
+        set best ""
+        set best_cost 1e9
+        foreach {buffer net} [tree_buffers [[[$block findBTerm $clock] getNet] getName]] {
+            lassign [pin_location [$buffer findITerm Y]] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $gate_reach} continue
+            set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+            set cost [expr {abs($arrival - $want) + 0.5 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if {$best ne "" && $best ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            incr gates_moved
+            set action "to [$best getName]"
+        }
+    }
+    puts $gate_report [format "%s %s %d sinks, %+.1f ps, %s" [$inst getName] $clock [llength $sinks] $offset $action]
+}
+close $gate_report
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $gates_delayed clock gates delayed by $gate_buffers buffers, $gates_moved moved to earlier nets"
 
 # Macros on the register tree. Each macro gets a BUFx8 of its own beside its clock pin, fed from
 # the nearby tree net whose arrival comes closest to the registers' mean less macro_lead. The
@@ -234,7 +412,6 @@ proc leaf_order {members} {
     return $order
 }
 
-source flow/scan_stitch.tcl
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -15,24 +15,23 @@ set supply 0.7
 # Assumed feed: the chip's bumps have 16 um pads on a 50 um pitch for each rail, VSS offset
 # by 25 um in both directions from VDD, and each pad feeds the M9 straps under it. The array
 # is taken to start 12.5 um in from the block's south-west corner, and every pad whose centre
-# lies over the block counts.
+# lies over the block counts. Each pad becomes a point on each M9 strap under it, as in the
+# sign-off configuration. Fed over the whole pad area instead, the first grid read 1.3% here
+# against sign-off's 3.35%.
 set pad 16.0
 set pitch 50.0
 set toml [open $build/reports/ir_sources.toml w]
 puts $toml "\[power\]"
 foreach {net x0 y0 volts} [list VDD 12.5 12.5 $supply VSS 37.5 37.5 0.0] {
-    set sources [open $build/reports/ir_$net.vsrc w]
     set pads {}
     for {set x $x0} {$x < $die_width} {set x [expr {$x + $pitch}]} {
         for {set y $y0} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-            puts $sources "$x,$y,$pad,$volts"
             lappend pads $x $y
         }
     }
-    close $sources
 
-    # The same feed for the sign-off configuration: a point on each M9 strap under each pad.
     set points {}
+    set sources [open $build/reports/ir_$net.vsrc w]
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
@@ -40,9 +39,14 @@ foreach {net x0 y0 volts} [list VDD 12.5 12.5 $supply VSS 37.5 37.5 0.0] {
             foreach {x y} $pads {
                 if {abs($strap_x - $x) < $pad / 2 && $y > [$box yMin] / double($dbu) && $y < [$box yMax] / double($dbu)} {
                     lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+                    puts $sources [format "%.3f,%.3f,1.0,%s" $strap_x $y $volts]
                 }
             }
         }
+    }
+    close $sources
+    if {![llength $points]} {
+        error "ir: no M9 strap of $net lies under a pad"
     }
     puts $toml "sources.$net = \[[join $points {, }]\]"
     puts "ir: [expr {[llength $pads] / 2}] $net pads over [llength $points] M9 straps"
