@@ -218,6 +218,14 @@ proc mean_arrival {iterms} {
 }
 
 set gate_tolerance 12
+
+# Each PE copies its shadow row into its working row with no logic between, so that copy
+# needs the whole hold margin (8 ps of uncertainty and 12 of repair margin) from the clocks
+# alone, and took about 1,400 hold buffers with the gates balanced. The working row's gates
+# run copy_lead ps ahead of the mean instead. The row's own paths into the PE's loop then
+# start earlier, which only adds setup slack, and they hold through the scoring logic.
+set copy_lead 15
+set copy_registers {*.u_pe.row_sub\[* *.u_pe.row_index\[* *.u_pe.row_valid*}
 set gate_reach 40
 set gate_stage 24
 set clock_means [dict create core_clk [mean_clock_arrival core_clk SS] ctl_clk [mean_clock_arrival ctl_clk SS]]
@@ -235,7 +243,16 @@ foreach inst [$block getInsts] {
         puts $gate_report "[$inst getName] no clock port found, left as built"
         continue
     }
-    set offset [expr {[mean_arrival $sinks] - [dict get $clock_means $clock]}]
+    set lead 0
+    foreach iterm $sinks {
+        set name [[$iterm getInst] getName]
+        foreach pattern $copy_registers {
+            if {[string match $pattern $name]} {
+                set lead $copy_lead
+            }
+        }
+    }
+    set offset [expr {[mean_arrival $sinks] - [dict get $clock_means $clock] + $lead}]
     set action none
     if {$offset < -$gate_tolerance} {
         set stages [expr {max(1, round(-$offset / double($gate_stage)))}]
@@ -269,7 +286,7 @@ foreach inst [$block getInsts] {
             set action "to [$best getName]"
         }
     }
-    puts $gate_report [format "%s %s %d sinks, %+.1f ps, %s" [$inst getName] $clock [llength $sinks] $offset $action]
+    puts $gate_report [format "%s %s %d sinks, lead %d ps, %+.1f ps, %s" [$inst getName] $clock [llength $sinks] $lead $offset $action]
 }
 close $gate_report
 detailed_placement
