@@ -380,9 +380,18 @@ proc scan_chain {block number} {
     set members [list $first]
     while {1} {
         set next ""
-        foreach iterm [[[[lindex $members end] findITerm QN] getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
+        set pending [list [[[lindex $members end] findITerm QN] getNet]]
+        while {[llength $pending] && $next eq ""} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend ::chain_buffers $inst
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
             }
         }
         if {$next eq ""} break
@@ -390,6 +399,32 @@ proc scan_chain {block number} {
     }
     return $members
 }
+
+# Placement repair can buffer a flop's output ahead of the next SI pin. Once the chains are
+# rewired, such a buffer may drive nothing, and it goes.
+proc remove_idle_buffers {buffers} {
+    set removed 0
+    set pending [lsort -unique $buffers]
+    while {[llength $pending]} {
+        set kept {}
+        foreach inst $pending {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} {
+                lappend kept $inst
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
+        if {[llength $kept] == [llength $pending]} break
+        set pending $kept
+    }
+    return $removed
+}
+set chain_buffers {}
 
 proc scan_length {members} {
     set length 0
@@ -458,6 +493,7 @@ for {set number 0} {$number < 8} {incr number} {
     }
 }
 close $chain_report
+puts "cts: [remove_idle_buffers $chain_buffers] buffers left idle by the new chain order removed"
 if {$chained != $scan_flops} {
     error "cts: the scan chains hold $chained of $scan_flops scan flops"
 }
