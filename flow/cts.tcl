@@ -226,7 +226,10 @@ set gate_tolerance 12
 # start earlier, which only adds setup slack, and they hold through the scoring logic.
 set copy_lead 15
 set copy_registers {*.u_pe.row_sub\[* *.u_pe.row_index\[* *.u_pe.row_valid*}
-set gate_reach 40
+# A gate only moves to a net of the tree's lower levels (at most gate_loads pins) within
+# gate_reach, since a gate hung on a trunk or a far net got over 90 ps of clock slew at TT.
+set gate_reach 20
+set gate_loads 16
 set gate_stage 24
 set clock_means [dict create core_clk [mean_clock_arrival core_clk SS] ctl_clk [mean_clock_arrival ctl_clk SS]]
 set gate_report [open $reports/cts_gates.txt w]
@@ -271,7 +274,7 @@ foreach inst [$block getInsts] {
         foreach {buffer net} [tree_buffers [[[$block findBTerm $clock] getNet] getName]] {
             lassign [pin_location [$buffer findITerm Y]] x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$distance > $gate_reach} continue
+            if {$distance > $gate_reach || [llength [$net getITerms]] > $gate_loads} continue
             set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
             set cost [expr {abs($arrival - $want) + 0.5 * $distance}]
             if {$cost < $best_cost} {
@@ -292,6 +295,9 @@ close $gate_report
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $gates_delayed clock gates delayed by $gate_buffers buffers, $gates_moved moved to earlier nets"
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
 
 # Macros on the register tree. Each macro gets a BUFx8 of its own beside its clock pin, fed from
 # the nearby tree net whose arrival comes closest to the registers' mean less macro_lead. The
