@@ -111,8 +111,45 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Leaf buffers. Below a clock gate the builder placed some leaf buffers at branch points of
+# the gate's subtree rather than among their registers: one BUFx12f stood 60 um from its ten
+# flops, which saw 84 ps of clock slew at TT against sign-off's 60. A buffer that drives only
+# registers and gates moves to their centre when it stands more than leaf_reach from it.
+set leaf_reach 15
+set leaves_moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ni {CLK clk}} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+    }
+    if {![llength $sinks]} continue
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) <= $leaf_reach} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr leaves_moved
+}
 detailed_placement
 estimate_parasitics -placement
+puts "cts: $leaves_moved leaf buffers moved to their registers"
 
 # Buffers of the tree below a clock net, with the net that each one drives.
 proc tree_buffers {net_name} {
