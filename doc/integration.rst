@@ -127,20 +127,20 @@ Power
 
 The block's grid has M1 and M2 rails, M5 and M6 straps (tighter over both
 memory rows) and M7 straps. M8 and M9 straps on the chip grid's pitch are part
-of the block and join the chip's straps. They are 1.6 um wide, M8 running east
+of the block and join the chip's straps. They are 1.8 um wide, M8 running east
 to west and M9 north to south, both to the die edge. On both layers the VSS
-straps are centred 4.16 um plus a multiple of 10 um from the south-west corner
-and the VDD straps 5 um further on. In the LEF these straps are the ports of
-``VDD`` and ``VSS``, while M1 to M7 are blocked over the whole block. Signals
-stay on M1 to M7.
+straps are centred 4.16 um plus a multiple of 6 um from the south-west corner
+and the VDD straps 3 um further on (37 VSS and 36 VDD straps on M9, 23 and 22
+on M8). In the LEF these straps are the ports of ``VDD`` and ``VSS``, while M1
+to M7 are blocked over the whole block. Signals stay on M1 to M7.
 
 Over the block, M8 and M9 hold only these straps, so the chip's own straps
-must not cross the block anywhere else. The die is not a multiple of 10 um in
+must not cross the block anywhere else. The die is not a multiple of 6 um in
 either direction, so copies abutted along their south and east edges do not
-share one 10 um grid. Across a shared edge the straps of the two copies meet
+share one 6 um grid. Across a shared edge the straps of the two copies meet
 end to end (M8 across an east edge, M9 across a south edge), but those
-parallel to the edge are off the neighbour's 10 um grid, by 2.534 um for a
-copy to the east and 0.95 um for one to the south.
+parallel to the edge are off the neighbour's 6 um grid, by 0.534 um for a
+copy to the east and 1.05 um for one to the south.
 
 Static IR drop is analysed with this feed assumption: each rail is fed at the
 bump footprints, 16 um pads on a 50 um pitch per rail, each feeding the M9

@@ -581,3 +581,98 @@ Every flop is a scan flop, and ASAP7 has no scan flop with an asynchronous
 reset, so all resets are synchronous. Clock gates are ICG cells whose test
 enable is ``scan_en``. A gated register with a reset has its gate opened by its
 enable or by the reset.
+
+Floorplan and clocking
+----------------------
+
+.. image:: layout_final.png
+
+The picture shows the routed block of the closing sign-off run (README): the
+slice memories along the south edge, the window memories under the west part
+of the north pins, and the PEs, the max tree and the control between them
+(blue memories, orange flops, red clock gates, green buffers, grey logic).
+
+Outline
+~~~~~~~
+
+The die is 222.534 x 139.050 um (30,943 um2), 1.6 wide for 1 high with the
+long edge north. It was sized at RTL freeze so that the placed cells and the
+memories fill 54% of the core, and it stays fixed for later netlists. The
+core is inset 2.16 um on every side, which gives 218.214 x 134.730 um, or 499
+rows of 0.27 um and 4,041 sites of 0.054 um. Taps stand 25 um apart in a
+checkerboard.
+
+Memories
+~~~~~~~~
+
+Each fakeram_256x64 is 16.72 x 42.0 um with its pins on one side edge, and
+the twelve take 8,427 um2, 29% of the core. They stand in pairs facing each
+other across a 10.82 um channel (8.64 um of rows and a 1.08 um halo on each
+side), which holds the read registers and the hold buffers of both. Pairs sit
+back to back. A soft blockage 2.16 um wide along each pin edge keeps global
+placement clear for the hold buffers.
+
+==============  ======================  ==========================================
+Memories        Rows (y, um)            Columns (x, um)
+==============  ======================  ==========================================
+8 slice banks   2.16 to 44.16           2.16 to 90.70 (banks 0, 1) and
+                                        131.65 to 220.19 (banks 2, 3)
+4 window banks  84.24 to 126.24         2.16 to 90.70
+==============  ======================  ==========================================
+
+The 40.95 um gap between the two halves of the slice row holds the bank
+select and the read registers of the slice store. The window row ends
+12.81 um below the north edge, where the seed stream's beat registers sit
+under their pins. The pins themselves, 388 on the north edge (M5, 0.528 um
+apart) and 127 on the west edge (M4, 1.008 um apart), are listed in the
+integration notes.
+
+Power grid
+~~~~~~~~~~
+
+======  ==========  ====================  ==============================
+Layer   Width (um)  Pitch a rail (um)     Role
+======  ==========  ====================  ==============================
+M1, M2  0.018       0.54                  rails along the rows
+M5      0.12        5.4                   vertical straps
+M6      0.288       5.4                   horizontal straps
+M7      0.544       10.8                  vertical straps
+M8      1.8         6.0                   horizontal, to the die edge
+M9      1.8         6.0                   vertical, to the die edge, pins
+======  ==========  ====================  ==============================
+
+Over the memories, M5 and M6 run at half the pitch (2.7 um) from the
+memories' M4 supply pins up to M7. The M8 and M9 straps are dense because M9
+is thin (about 0.36 ohm a square), and the chip's bumps, 16 um pads on a
+50 um pitch for each rail, feed the block only at points on the M9 straps
+under them. At 6 um each pad lands on three straps of its rail.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters through a BUFx12f beside its pin. The trees are LVT
+buffers (BUFx4 to BUFx16f), built with wires estimated on M5 and clusters of
+at most 20 clock pins within 30 um. The clock gates come from synthesis, one
+for each enable; a gate with more than 64 registers is split by location
+before the tree is built, which gives 215 gates. After the tree, each gate
+whose registers' mean arrival is more than 12 ps from its clock's mean is
+delayed or takes its clock from a nearby earlier net, and the gates of each
+PE's working query row aim 15 ps early, so that the copy from the shadow row
+meets hold. Each memory's clock pin hangs on the register tree through a
+BUFx8 of its own, about 80 ps ahead of the registers' mean, which covers most
+of the memories' 50 ps input hold. The ctl_clk tree, with about 500
+registers, gets six BUFx4 stages at its root to meet core_clk's mean
+arrival. Leaf buffers that drive only registers stand among them.
+
+In the closing run the clock stage (placement parasitics) gave these
+latencies from the clock pins to the registers:
+
+========  =========  ======================  ======================
+Clock     Registers  Mean at SS              Mean at FF
+========  =========  ======================  ======================
+core_clk  8,244      371 ps (spread 103 ps)  228 ps (spread 65 ps)
+ctl_clk   501        373 ps (spread 29 ps)   216 ps (spread 17 ps)
+========  =========  ======================  ======================
+
+The Liberty views of the hand-off give each clock pin its latency from the
+routed and extracted database.

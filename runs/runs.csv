@@ -9,3 +9,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,NUM_PE 24,route and sign-off,31.8,0.0,-2.1,0,0,16725,56461,signoff FAIL: hold FF -0.4 func and -2.1 shift; IR VSS 3.35%; rtl names in u_xdrop; utilization 57%
 009,NUM_PE 24,hold ECO and sign-off,31.8,0.0,-2.1,0,0,16725,56461,21 data cells swapped to RVT; func hold FF +3.1; signoff FAIL only on pending items after the func row was dropped (shift hold -2.1 on scan_en; IR VSS 3.35%; rtl names)
 010,NUM_PE 24,crossing hold at global route and sign-off,27.7,0.0,3.2,0,0,16735,56597,inter-clock hold window +12 ps during route-stage repair; 216 hold buffers at global route; layout and timing groups: every slack item passes; IR VSS 3.35% open
+011,NUM_PE 24 frozen,pdn and IR on placement,,,,,,15904,53122,M8/M9 straps 1.8 um every 6 um (were 1.6 every 10): flow IR with sign-off's strap feed VSS 3.23% -> 1.32% and VDD 2.39% -> 1.38%
+012,NUM_PE 24 frozen,clock tree trials,12.4,0.0,9.3,,,16668,,hold buffers by class; gates split by location and balanced with the working-row gates 15 ps ahead: 5865 -> 4914 hold buffers; moves limited to lower-level nets within 20 um: 4870 and clock-pin slew under 58 ps at TT on gates
