@@ -561,10 +561,14 @@ detailed_placement
 estimate_parasitics -placement
 corner_slacks $reports/cts_timing.rpt
 
-# Shift mode: scan_en is timed, both clocks run at 10 ns, and the chains' hold binds.
+# Shift mode: scan_en is timed, both clocks run at 10 ns, and the chains' hold binds. In func
+# scan_en is held at 0, so only here does repair see the slew of its nets, which the clock
+# gate clones' test enables lengthen (0.56 ns at a clone's SE pin in the closing run).
 use_mode shift
 estimate_parasitics -placement
 corner_slacks $reports/cts_timing.rpt
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 estimate_parasitics -placement
