@@ -24,15 +24,15 @@ arrival at their registers, so the chip needs no offset between the clocks at
 the pins. The Liberty views give each clock pin the earliest and the latest
 arrival at the registers (its min and max clock tree paths), and the port
 budgets count from the mean. The chip's clock tree should treat each clock pin
-as a sink that already has this latency. The trees are those of run 007,
-which run 010 routed again without rebuilding them.
+as a sink that already has this latency. The figures below are sign-off's
+mean arrivals at the registers in run 013, extracted.
 
-===========  =======================  =======================  ============
-Clock        Mean latency at SS       Mean latency at FF       Run
-===========  =======================  =======================  ============
-core_clk     392 ps (spread 78 ps)    242 ps (spread 47 ps)    run 007
-ctl_clk      400 ps                   not recorded             run 007
-===========  =======================  =======================  ============
+===========  ===========  ===========  ===========
+Clock        SS           TT           FF
+===========  ===========  ===========  ===========
+core_clk     355 ps       269 ps       221 ps
+ctl_clk      363 ps       267 ps       211 ps
+===========  ===========  ===========  ===========
 
 Port timing
 -----------
@@ -150,12 +150,10 @@ VSS pads 25 um further in both directions. A copy whose bumps sit elsewhere
 has a different drop and must be analysed again.
 
 The limit is 2% of the 0.7 V supply per rail, from the bumps to the cells. Run
-010 gives the block 1.86% on VDD and 3.35% on VSS at 70.2 mW. VSS is over the
-limit, worst along the south edge below the first row of VSS bumps, and the
-block's grid still needs strengthening there. The chip's own drop down to the
-bumps adds to the block's, so the chip must share out the 2% limit between
-the levels. With the present grid this leaves the chip 0.14% on VDD and
-nothing on VSS.
+013 gives the block 1.04% on VDD and 1.33% on VSS at 70.0 mW, worst at the
+south-west slice memory on VSS. The chip's own drop down to the bumps adds to
+the block's, so the chip must share out the 2% limit between the levels. This
+leaves the chip 0.96% on VDD and 0.67% on VSS.
 
 Estimated figures
 -----------------
@@ -169,10 +167,10 @@ are estimates wherever a memory is involved.
 ==================================  ==========  ===============================================
 Figure                              Run         Depends on the memory model through
 ==================================  ==========  ===============================================
-setup slack +27.7 ps at SS          run 010     paths into and out of the memories
-hold slack +3.2 ps at FF            run 010     paths into and out of the memories
-power 70.2 mW                       run 010     12 x 2.5 mW planned, not modelled
-IR drop VDD 1.86%, VSS 3.35%        run 010     the power above
+setup slack +27.2 ps at SS          run 013     paths into and out of the memories
+hold slack +4.5 ps at FF            run 013     paths into and out of the memories
+power 70.0 mW                       run 013     12 x 2.5 mW planned, not modelled
+IR drop VDD 1.04%, VSS 1.33%        run 013     the power above
 Liberty views at SS and FF          hand-off    memory timing from the typical view
 ==================================  ==========  ===============================================
 

@@ -60,12 +60,12 @@ Grid (M8 and M9)            VSS worst drop       VDD worst drop       Worst plac
 
 These figures come from the flow's analysis of the placed database at TT,
 with vectorless activity (66.2 mW), with each grid rebuilt by pdngen on the
-same placement. The KLayout deck of the kit, run on a GDS of the placed
-database with the new grid, was started on the grid but had not ended when
-this record was written; the sign-off figures of the new grid, its DRC and
-global-route overflow with it come
-from the closing run (runs table and README). Since the grid adds nothing
-on M5 to M7, global routing sees the same tracks as before.
+same placement. A run of the kit's KLayout deck on a GDS of that placed
+database was stopped after an hour without a result. The closing run
+(run 013, band-end RTL, this grid) gave the sign-off figures: VSS 1.33%
+(9.29 mV at slice memory 0) and VDD 1.04% at 70.0 mW, global-route overflow
+0, and DRC and LVS passing. Since the grid adds nothing on M5 to M7, global
+routing saw the same tracks as before.
 
 Not covered here: the chip's drop down to the bumps, and the memories'
 current, which is the plan's 2.5 mW each and not a model's.

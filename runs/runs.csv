@@ -11,3 +11,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,NUM_PE 24,crossing hold at global route and sign-off,27.7,0.0,3.2,0,0,16735,56597,inter-clock hold window +12 ps during route-stage repair; 216 hold buffers at global route; layout and timing groups: every slack item passes; IR VSS 3.35% open
 011,NUM_PE 24 frozen,pdn and IR on placement,,,,,,15904,53122,M8/M9 straps 1.8 um every 6 um (were 1.6 every 10): flow IR with sign-off's strap feed VSS 3.23% -> 1.32% and VDD 2.39% -> 1.38%
 012,NUM_PE 24 frozen,clock tree trials,12.4,0.0,9.3,,,16668,,hold buffers by class; gates split by location and balanced with the working-row gates 15 ps ahead: 5865 -> 4914 hold buffers; moves limited to lower-level nets within 20 um: 4870 and clock-pin slew under 58 ps at TT on gates
+013,band-end RTL,make signoff (closing run),27.2,0.0,4.5,0,0,16664,56474,signoff FAIL: electrical (0.56 ns at 21 clock gate clone SE pins) open; rtl and ir pass (stale pending rows removed); IR VDD 1.04% VSS 1.33%; 0.905 cells/cycle/PE

@@ -6,11 +6,13 @@ extends it to the right and to the left with 16-bit affine-gap scores in a
 systolic chain of 24 PEs, prunes with an X-drop rule, and returns the best
 score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
-memories, and it is not signed off yet (see Open items).
+memories. It is not signed off: the closing `make signoff` (run 013) passes
+every check but one, the slew at the test enables of some clock gates (see
+Open items).
 
 ![Routed layout](doc/layout_final.png)
 
-Routed and filled database of run 009 (run 008 after the hold ECO), drawn by `scripts/layout_png.py`
+Routed and filled database of run 013, drawn by `scripts/layout_png.py`
 (fill and wires not drawn): slice memories along the south edge, window
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
@@ -18,37 +20,45 @@ logic).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9708046 (rtl/ has not changed since). The
-design placed from the frozen netlist (run 005, rebuilt unchanged in this
-commit's build) has a design area of 15,980 um2 at 54% utilization, as
-report_design_area gives it, and 54% gives a die of 222.53 x 139.05 um
-(30,943 um2) at 1.6:1 with the long edge north. Later RTL changes need a
-reason from a report, a review or a failing test; finding R23 of the design
-review record is one such reason, still open.
+The RTL was frozen at commit 9708046. The design placed from the frozen
+netlist (run 005) had a design area of 15,980 um2 at 54% utilization, and
+that fixed the die at 222.534 x 139.050 um (30,943 um2), 1.6:1 with the long
+edge north. The Makefile keeps this outline (`DIE_AREA`) for every later
+netlist. One change was made after the freeze, at commit 6b1a1c5, for
+finding R23 of the design review record: a strip's stream now ends once no
+cell right of the live columns can still be live, instead of at a fixed
+distance that cut alignments drifting right.
 
 ## Targets and measured results
 
-Figures from the full sign-off run after the hold ECO (run 009, `signoff
-run signoff/xde.toml`, with the misses listed under Open items) unless the
-row names another run. Run 008 gave the same figures before the ECO, except
-functional hold at FF (-0.4 ps).
+Every figure comes from run 013, the closing `make signoff` from a clean
+clone at commit e933d8c (`signoff run signoff/xde.toml --record`, both
+modes, SS, TT and FF), so DRC, LVS, gate-level simulation and equivalence are
+on the same GDS and netlist as the timing. Its record is runs/013.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +27.7 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty (+31.8 ps in run 009) | run 010 (layout and timing groups), 20d7e84 |
-| Hold | no negative slack in any mode or corner | +3.2 ps at FF and +12.9 ps at SS in both modes; every slack item passes | run 010 (layout and timing groups), 20d7e84 |
-| Throughput | 0.875 cells per cycle per PE | 0.945 (22.68 cells per cycle at 24 PEs), mean band 502.5 bases | run 009 (bench), 8fcf6ac |
-| Cycle counts | equal to the model's on the regression seeds | equal on 29 regression, 5 directed and 3 workload seeds, and on both netlists (gatesim) | run 009, 8fcf6ac |
-| Placed cells | about 50,000 | 49,664 standard cells at placement (run 005); 56,461 after the clock tree, hold buffers and routing repair, plus 4,140 taps and 12 macros | run 005, a8145d8; run 009, 8fcf6ac |
-| Utilization | 54% at RTL freeze | 54% placed (15,980 um2); 57% routed (16,725 um2) | run 005, a8145d8; run 009, 8fcf6ac |
-| Outline | 1.6:1, long edge north | 222.53 x 139.05 um | run 009, 8fcf6ac |
-| Static IR drop | at most 2% per rail | VDD 1.86%, VSS 3.35% at 70.2 mW (workload, 2.5 mW a memory) | run 009, 8fcf6ac |
-| SLVT share | at most 25% of cells | 1 of 56,461 cells | run 009, 8fcf6ac |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | run 009, 8fcf6ac |
-| Routing layers | signals on M1 to M7 | no wire above M7 (1.07 mm on M7) | run 009, 8fcf6ac |
-| Withdrawn memory shape | in no view and no netlist | none in the kit copy or any netlist | `make check-withdrawn`, 8fcf6ac |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | run 009, 8fcf6ac |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 control | run 009, 8fcf6ac |
+| Target | Specification | Measured (run 013) |
+|---|---|---|
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +27.2 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
+| Hold | no negative slack in any mode or corner | +4.5 ps at FF, +13.9 ps at TT and +21.4 ps at SS, both modes |
+| Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases |
+| Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,474 placed after the clock tree, hold buffers and routing repair |
+| Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,238 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
+| Static IR drop | at most 2% per rail | VDD 1.04%, VSS 1.33% at 70.0 mW (workload activity, 2.5 mW a memory) |
+| Clock-pin slew | at most 60 ps at TT | 41.3 ps |
+| Slew at other pins | Liberty's limits | missed: 0.56 ns at 21 SE pins of clock gate clones (0.32 ns), open |
+| SLVT share | at most 25% of cells | none |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass |
+| Routing layers | signals on M1 to M7 | no wire above M7 (0.47 mm on M7) |
+| Coverage | 90% lines and branches | 100% lines, 98.97% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) |
+
+Run 013 printed SIGNOFF FAIL on rtl, ir and electrical. The rtl and ir items
+all passed, and they failed only because their rows in signoff/pending had
+become stale; those rows are removed. With the committed pending list the
+remaining miss is listed, so the verdict stands at open. The run was not
+repeated with that list.
 
 ## Building and testing
 
@@ -59,26 +69,32 @@ The test command is
 which runs the model's tests, the sign-off function checks (lock, design,
 bench, coverage and mutants), the flow through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
-database, the floorplan, scan and SLVT target check, the four-state RTL
-simulation (Icarus) and the scan shift simulation through all eight chains.
-`make check-selftest`, `make check-kit-selftest`, `make check-scan-selftest`
-and `make check-fourstate-selftest` show each of the project's own checks
-failing on a planted fault. `make flow` builds through
-global placement, `make ir` analyses static IR drop, and `make kit` builds the
-run-time copy of the ASAP7 platform with the withdrawn fakeram7_2048x39
-deleted from every view. `make cts`, `make route`, `make finish` and
-`make views` go on to the routed and filled GDS and the hand-off views: LEF,
-Liberty at SS, TT and FF (one session each), the netlist with scan, the scan
-chains, SPEF and SDC. `make signoff` rebuilds all of it from a clean
-checkout, runs the project's own checks with their self-tests on the placed
-and final databases, and ends with the full `signoff run`. It takes about
-two and a half hours at 8 threads, and runs outside CI.
+database, the floorplan, pin table, scan and SLVT target check, the
+four-state RTL simulation (Icarus) and the scan shift simulation through all
+eight chains. `make check-selftest`, `make check-kit-selftest`,
+`make check-scan-selftest` and `make check-fourstate-selftest` show each of
+the project's own checks failing on a planted fault.
+
+`make kit` builds the run-time copy of the ASAP7 platform with the withdrawn
+fakeram7_2048x39 deleted from every view. `make flow` builds through global
+placement, and `make ir` analyses static IR drop there with the bump feed
+that the sign-off configuration uses. `make cts`, `make route`, `make eco`,
+`make finish` and `make views` go on to the routed and filled GDS and the
+views, and `make hold-classes` counts the clock stage's hold buffers by
+endpoint class. `make handoff` collects the views for chip integration in
+`build/xde/handoff` with a manifest (integration notes, section Hand-off
+views). `make signoff` rebuilds all of it from a clean checkout, runs the
+project's own checks with their self-tests on the placed and final
+databases, and ends with the full `signoff run`; with
+`SIGNOFF_FLAGS=--record` that run also writes `runs/signoff.csv`. It runs
+outside CI.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog, KLayout with its Python module, Python 3.11 with NumPy and pytest
 (`requirements-dev.txt`), GNU make, and OpenROAD-flow-scripts' ASAP7 platform
-under `$FLOW_HOME`, which `make kit` copies.
+under `$FLOW_HOME`, which `make kit` copies. The hand-off SDC reads the mean
+clock arrival through procedures of the `signoff` installation.
 
 ## Layout of the repository
 
@@ -96,24 +112,23 @@ under `$FLOW_HOME`, which `make kit` copies.
 
 ## Open items
 
-The design is not signed off. The sign-off runs 009 and 010 leave these items open, each in signoff/pending with its figure and cause:
+The design is not signed off. Open, each with its figure and cause:
 
-- Static IR drop on VSS is 3.35% against 2%, along the south edge below the
-  first row of VSS bumps, where 8 of the 12 memories stand. The grid there
-  needs strengthening.
-- The rtl check cannot pair 42 registers of the max tree with the RTL,
-  because synthesis names the bits of its node arrays by a flat index. The
-  final netlist passes the bench (gatesim) and equals the synthesised one
-  (equiv). Synthesis should keep register names.
-- Finding R23 of the design review record: the band end ``hi + P`` cuts an
-  alignment that keeps drifting right through deletions. A model trial of
-  ``hi + 2P`` keeps such alignments at 0.913 cells a cycle a PE.
-- Run 010 (route.tcl with the crossing hold window widened during repair,
-  which make now follows) closed both hold misses; the hold ECO then had
-  nothing to swap. Only sign-off's layout and timing groups ran on it. Its
-  DRC, LVS, gate-level simulation and netlist checks were run on the GDS and
-  netlist of run 009, and `make signoff` has not been run end to end from a
-  clean checkout.
+- Slew at the test enables of clock gate clones (signoff/pending): the clock
+  stage splits gates with more than 64 registers, and the clones share the
+  scan_en net of the gate they split. Slew was repaired only in functional
+  mode, where scan_en is constant, so 21 SE pins reached 0.56 ns. Commit
+  4265b9b repairs in shift mode too; a clock-stage trial gave 201 ps at the
+  worst SE pin, but that revision has not been routed or signed off.
+- Finding R24 of the design review record: once a stream reaches column
+  2,048 before the tail flag is seen, every later strip of the direction
+  streams to 2,048. No result changes, but such seeds run far longer; the
+  workload is not affected.
+- The release (tag v1.0) waits for a `make signoff` at the last commit.
+  `make handoff` was built once, from run 013's database and report.
+- Hold buffers: the clock stage still inserts about 5,100 (runs/012). The
+  remaining classes rest on the interface's minimum input delay of 0, the
+  25 ps allowed between the clock pins, and direct register copies.
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
-  accepted count) already give about 50,000 placed cells before clock-tree
+  accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
