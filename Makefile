@@ -135,7 +135,7 @@ ci-function:
 	signoff run signoff/xde.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_THREADS)
 	$(MAKE) check-fourstate
 
-ci-flow: check-kit-selftest
+ci-flow: check-kit-selftest handoff-selftest
 	$(MAKE) check-flow
 	$(MAKE) early
 	$(MAKE) check-scan

@@ -200,8 +200,8 @@ File                                            Contents
 ``xde.v``                                       netlist with scan, without fill and taps
 ``xde_scan_chains.txt``                         the eight chains in shift order, each with its clock port
 ``xde.spef``                                    parasitics of the final database
-``xde.sdc``                                     constraints of both modes, mode ``func`` unless set
-``xde_func.sdc``, ``xde_shift.sdc``             one mode each, setting the mode before reading ``xde.sdc``
+``xde_func.sdc``, ``xde_shift.sdc``             constraints of each mode, with the reference registers of the
+                                                port budgets named for each corner; they source no other file
 ``xde_pin_order.txt``                           pin table
 ``kit_setup.sh``                                the script that builds the run-time ASAP7 kit the views use
 ``signoff/report.json``                         verdict, figures and checks of the sign-off run of this layout
@@ -209,7 +209,18 @@ File                                            Contents
                                                 was clean, and the run's verdict line and date
 ==============================================  ================================================================
 
-The constraints count the port budgets from the mean clock arrival of the
-block's own trees, with procedures that they source from the sign-off tool.
-They are meant for timing the block's netlist with its SPEF. The chip times
-the block by its Liberty views.
+The project's constraints count the port budgets from the register nearest
+the mean clock arrival of each of the block's trees, which they find with
+procedures of the sign-off tool. The hand-off SDC of each mode names those
+registers instead, one for each corner as found on the final database with
+that corner loaded, and sources nothing: set ``::xde_corner`` to ``SS``,
+``TT`` or ``FF`` before reading it (``SS`` if unset). It sets both clocks
+propagated. ``make handoff`` times the final database with the project's SDC
+and with the hand-off SDC, each mode and corner in a session of its own, and
+fails unless the worst setup and hold slacks of the block, of the paths from
+its inputs and of those to its outputs are equal to 0.01 ps (36 figures);
+the table is in ``build/xde/handoff_sdc/compared.txt``. A hand-off SDC that
+referred the budgets to the ideal clock instead failed that comparison by up
+to 340 ps (a one-off trial on the database of the run 013 record). The files
+are meant for timing the block's netlist with its SPEF. The chip times the
+block by its Liberty views.

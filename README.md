@@ -71,9 +71,10 @@ bench, coverage and mutants), the flow through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
 database, the floorplan, pin table, scan and SLVT target check, the
 four-state RTL simulation (Icarus) and the scan shift simulation through all
-eight chains. `make check-selftest`, `make check-kit-selftest`,
-`make check-scan-selftest` and `make check-fourstate-selftest` show each of
-the project's own checks failing on a planted fault.
+eight chains, and the hand-off SDC check's self-test. `make check-selftest`,
+`make check-kit-selftest`, `make check-scan-selftest`,
+`make check-fourstate-selftest` and `make handoff-selftest` show each of the
+project's own checks failing on a planted fault.
 
 `make kit` builds the run-time copy of the ASAP7 platform with the withdrawn
 fakeram7_2048x39 deleted from every view. `make flow` builds through global
@@ -93,8 +94,9 @@ Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog, KLayout with its Python module, Python 3.11 with NumPy and pytest
 (`requirements-dev.txt`), GNU make, and OpenROAD-flow-scripts' ASAP7 platform
-under `$FLOW_HOME`, which `make kit` copies. The hand-off SDC reads the mean
-clock arrival through procedures of the `signoff` installation.
+under `$FLOW_HOME`, which `make kit` copies. The project's SDC finds the
+registers at the mean clock arrival through procedures of the `signoff`
+installation; the hand-off SDC names them and sources nothing.
 
 ## Layout of the repository
 
