@@ -73,6 +73,27 @@ foreach mode {shift func} {
     }
 }
 
+# Register clock pins over the slew limit (60 ps at TT, judged here at SS, which bounds it). The
+# clock stage leaves a register that placement put far from its leaf buffer on a long wire: in
+# run 014, u_pe_array.g_pe[23].u_pe.row_valid sat 57 um from the rest of its leaf net and took
+# 67 ps at TT. Each such pin is listed for the second step, which puts a buffer halfway along.
+set eco_clock_slew 58.0
+set splits {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $eco_clock_slew} {
+        set inst [get_cells -of_objects $pin]
+        lappend splits [list [string map {[ \[ ] \]} [get_full_name $inst]] [get_property $pin lib_pin_name] \
+            [format %.1f $slew]]
+    }
+}
+set table [open $reports/eco_clock_splits.txt w]
+foreach split $splits {
+    puts $table $split
+}
+close $table
+puts "eco: [llength $splits] register clock pins over $eco_clock_slew ps at SS, listed in $reports/eco_clock_splits.txt"
+
 # results
 set table [open $reports/eco_swaps.txt w]
 foreach name $swapped {
