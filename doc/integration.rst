@@ -144,7 +144,11 @@ copy to the east and 1.05 um for one to the south.
 
 Static IR drop is analysed with this feed assumption: each rail is fed at the
 bump footprints, 16 um pads on a 50 um pitch per rail, each feeding the M9
-straps under it, and every memory draws 2.5 mW, all twelve counted as active.
+straps under it, and all twelve memories are counted as active. Sign-off
+counts each memory at its Liberty power at the workload's activity (about
+2.3 mW, from the typical view) plus the plan's 2.5 mW, about 4.8 mW in all;
+the flow's own analysis (``make ir``) gives each memory the plan's 2.5 mW
+instead of its Liberty power.
 The VDD pads are centred 12.5 um in from the block's south-west corner and the
 VSS pads 25 um further in both directions. A copy whose bumps sit elsewhere
 has a different drop and must be analysed again.
@@ -160,16 +164,16 @@ Estimated figures
 
 The fakeram_256x64 memories have only a typical Liberty view. Every corner
 times them by it, with their cell delays derated by 10% instead of the 5% of
-the other cells, and the power analysis gives each memory a planned 2.5 mW in
-place of its Liberty power. The figures below rest on these assumptions and
-are estimates wherever a memory is involved.
+the other cells, and sign-off's power analysis adds the plan's 2.5 mW to each
+memory's Liberty power. The figures below rest on these assumptions and are
+estimates wherever a memory is involved.
 
 ==================================  ==========  ===============================================
 Figure                              Run         Depends on the memory model through
 ==================================  ==========  ===============================================
 setup slack +27.2 ps at SS          run 013     paths into and out of the memories
 hold slack +4.5 ps at FF            run 013     paths into and out of the memories
-power 70.0 mW                       run 013     12 x 2.5 mW planned, not modelled
+power 70.0 mW                       run 013     57.4 mW of it in the memories: Liberty plus 2.5 mW
 IR drop VDD 1.04%, VSS 1.33%        run 013     the power above
 Liberty views at SS and FF          hand-off    memory timing from the typical view
 ==================================  ==========  ===============================================

@@ -323,3 +323,36 @@ is open and, in the netlist, every flop shifts, so the state of both domains
 and every output are undefined. After ``scan_en`` has been high, both resets
 must be applied and the parameter set written and committed again before any
 seed is sent.
+
+What was run
+------------
+
+Each rule above on two requests that meet, on bank loading and on the reset
+edges is checked by a run of the Orrisroot-XDE testbench (sections Runs,
+Commit meetings and Resets of its description):
+
+- the AXI4-Lite table of section AXI4-Lite behaviour by ``register_meetings``
+  and ``axi``;
+- section Parameter sets by ``axi`` (a commit inside an extension and at the
+  edge that ends a start cycle), ``core_reset`` (a commit during the reset)
+  and ``reset_meetings`` (a control reset at and one edge before the end of a
+  start cycle);
+- section Loading by ``banks``;
+- section Resets by the reset monitors, which run in every run, and by
+  ``core_reset``, ``ctl_reset`` and ``reset_meetings``; ``scan_en`` followed
+  by both resets by ``reset_meetings``;
+- the result port timing by the bench's check on every result, and the seed
+  stream's acceptance times by ``banks``.
+
+Every check of the three meeting runs and of the reset monitors' release edges
+fails on its planted fault (section Planted faults of the testbench
+description). All eleven runs passed on the RTL and, in gate-level simulation,
+on the synthesised and the final netlists, in the release run (run 014, the
+README's section Release 1.0).
+
+Not run: no rule is proved formally; both clocks are simulated in phase, so
+the 25 ps of skew that the chip may leave between them is covered only by
+the timing constraints; the counters' wrap at 2^32 and the cycle-count
+saturation are not reached; ``scan_out`` is not judged by the bench (the scan
+chains are flushed by the project's own scan shift simulation of the final
+netlist).

@@ -676,3 +676,23 @@ ctl_clk   501        373 ps (spread 29 ps)   216 ps (spread 17 ps)
 
 The Liberty views of the hand-off give each clock pin its latency from the
 routed and extracted database.
+
+What was run
+------------
+
+The rules of sections Scoring to End of a direction and section Cycle timing
+are those of the cycle-exact reference model. Its 89 tests (pytest, in CI)
+check the worked examples and other small cases worked by hand, the model
+against a plain cell-by-cell simulation of the same rules, the band end
+against a matrix computed in full at 24 to 40 PEs (finding R23 of the design
+review record), the strip-time budget and the timing rules' margins. The RTL
+is compared with the model, result for result and cycle count for cycle
+count, by the testbench on the regression, directed and workload seeds, at
+24 PEs only; other PE counts were run in the model alone. The throughput and
+band figures are from the workload run, and the figures of section Floorplan
+and clocking from the release run (run 014, the README's section Release
+1.0).
+
+Not run: the RTL at any PE count other than 24; the directions' cost when a
+stream reaches column 2,048 early (finding R24) has a directed seed but no
+bound.

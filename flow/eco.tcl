@@ -82,9 +82,9 @@ set splits {}
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew > $eco_clock_slew} {
-        set inst [get_cells -of_objects $pin]
-        lappend splits [list [string map {[ \[ ] \]} [get_full_name $inst]] [get_property $pin lib_pin_name] \
-            [format %.1f $slew]]
+        # the database's name escapes the brackets that the timer's name shows plain
+        regsub -all {([][])} [get_full_name [get_cells -of_objects $pin]] {\\\1} name
+        lappend splits [list $name [get_property $pin lib_pin_name] [format %.1f $slew]]
     }
 }
 set table [open $reports/eco_clock_splits.txt w]

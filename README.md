@@ -45,7 +45,7 @@ on the same GDS and netlist as the timing. Its record is runs/013.
 | Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,474 placed after the clock tree, hold buffers and routing repair |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
 | Utilization | 54% at RTL freeze | 57.1% routed (8,238 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
-| Static IR drop | at most 2% per rail | VDD 1.04%, VSS 1.33% at 70.0 mW (workload activity, 2.5 mW a memory) |
+| Static IR drop | at most 2% per rail | VDD 1.04%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
 | Clock-pin slew | at most 60 ps at TT | 41.3 ps |
 | Slew at other pins | Liberty's limits | missed: 0.56 ns at 21 SE pins of clock gate clones (0.32 ns), open |
 | SLVT share | at most 25% of cells | none |
