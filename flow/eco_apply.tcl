@@ -87,8 +87,30 @@ if {[llength $splits]} {
         }
     }
     global_route -end_incremental
-    tee -variable drt_log [list detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 \
-        -drc_report_iter_step 8 -verbose 1]
+    # On a routed database the router can stop with DRT-1231 (a pin without an access point) on a
+    # net that was not touched. That net's wires are destroyed too, its guides stay, and the
+    # router runs again, up to eight times.
+    set rerouted {}
+    for {set attempt 1} {1} {incr attempt} {
+        set drt_log ""
+        set failed [catch {tee -variable drt_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
+            -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1]} message]
+        if {!$failed} break
+        # The error carries only its number; tee keeps the router's output, with the pin.
+        if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $drt_log -> name mterm]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $mterm]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            error "eco: detailed routing stopped at $name/$mterm, which is not in the database: $message"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted [$net getName]
+        puts "eco: attempt $attempt stopped at $name/$mterm without an access point; net [$net getName] routed again"
+    }
+    puts "eco: detailed routing done at attempt $attempt; nets routed again after DRT-1231: [llength $rerouted] $rerouted"
     set violations [regexp -all -inline -line {^\[INFO DRT-0199\]\s+Number of violations = (\d+)} $drt_log]
     if {![llength $violations] || [lindex $violations end] != 0} {
         write_db $build/eco_failed.odb
