@@ -25,13 +25,13 @@ the pins. The Liberty views give each clock pin the earliest and the latest
 arrival at the registers (its min and max clock tree paths), and the port
 budgets count from the mean. The chip's clock tree should treat each clock pin
 as a sink that already has this latency. The figures below are sign-off's
-mean arrivals at the registers in run 013, extracted.
+mean arrivals at the registers in run 014, extracted.
 
 ===========  ===========  ===========  ===========
 Clock        SS           TT           FF
 ===========  ===========  ===========  ===========
 core_clk     355 ps       269 ps       221 ps
-ctl_clk      363 ps       267 ps       211 ps
+ctl_clk      363 ps       267 ps       212 ps
 ===========  ===========  ===========  ===========
 
 Port timing
@@ -154,10 +154,10 @@ VSS pads 25 um further in both directions. A copy whose bumps sit elsewhere
 has a different drop and must be analysed again.
 
 The limit is 2% of the 0.7 V supply per rail, from the bumps to the cells. Run
-013 gives the block 1.04% on VDD and 1.33% on VSS at 70.0 mW, worst at the
+014 gives the block 1.03% on VDD and 1.33% on VSS at 70.0 mW, worst at the
 south-west slice memory on VSS. The chip's own drop down to the bumps adds to
 the block's, so the chip must share out the 2% limit between the levels. This
-leaves the chip 0.96% on VDD and 0.67% on VSS.
+leaves the chip 0.97% on VDD and 0.67% on VSS.
 
 Estimated figures
 -----------------
@@ -171,10 +171,10 @@ estimates wherever a memory is involved.
 ==================================  ==========  ===============================================
 Figure                              Run         Depends on the memory model through
 ==================================  ==========  ===============================================
-setup slack +27.2 ps at SS          run 013     paths into and out of the memories
-hold slack +4.5 ps at FF            run 013     paths into and out of the memories
-power 70.0 mW                       run 013     57.4 mW of it in the memories: Liberty plus 2.5 mW
-IR drop VDD 1.04%, VSS 1.33%        run 013     the power above
+setup slack +16.0 ps at SS          run 014     paths into and out of the memories
+hold slack +3.6 ps at FF            run 014     paths into and out of the memories
+power 70.0 mW                       run 014     57.4 mW of it in the memories: Liberty plus 2.5 mW
+IR drop VDD 1.03%, VSS 1.33%        run 014     the power above
 Liberty views at SS and FF          hand-off    memory timing from the typical view
 ==================================  ==========  ===============================================
 

@@ -587,7 +587,7 @@ Floorplan and clocking
 
 .. image:: layout_final.png
 
-The picture shows the routed block of the closing sign-off run (README): the
+The picture shows the routed block of the first pass of run 014: the
 slice memories along the south edge, the window memories under the west part
 of the north pins, and the PEs, the max tree and the control between them
 (blue memories, orange flops, red clock gates, green buffers, grey logic).
@@ -664,8 +664,8 @@ of the memories' 50 ps input hold. The ctl_clk tree, with about 500
 registers, gets six BUFx4 stages at its root to meet core_clk's mean
 arrival. Leaf buffers that drive only registers stand among them.
 
-In the closing run the clock stage (placement parasitics) gave these
-latencies from the clock pins to the registers:
+In run 014 the clock stage (placement parasitics) gave
+these latencies from the clock pins to the registers:
 
 ========  =========  ======================  ======================
 Clock     Registers  Mean at SS              Mean at FF
@@ -674,8 +674,12 @@ core_clk  8,244      371 ps (spread 103 ps)  228 ps (spread 65 ps)
 ctl_clk   501        373 ps (spread 29 ps)   216 ps (spread 17 ps)
 ========  =========  ======================  ======================
 
-The Liberty views of the hand-off give each clock pin its latency from the
-routed and extracted database.
+In run 014 one register of PE 23 was placed 57 um from the other loads of
+its leaf net, which gave its clock pin 67.2 ps of slew at TT against the
+limit of 60 ps. The ECO stage now gives each register clock pin that has more
+than 58 ps at SS a BUFx4 of its own, halfway from its leaf buffer, and routes
+the changed nets again; that step has not yet completed a run. The Liberty views of the hand-off give each clock pin its latency from
+the routed and extracted database.
 
 What was run
 ------------
@@ -690,8 +694,8 @@ is compared with the model, result for result and cycle count for cycle
 count, by the testbench on the regression, directed and workload seeds, at
 24 PEs only; other PE counts were run in the model alone. The throughput and
 band figures are from the workload run, and the figures of section Floorplan
-and clocking from the release run (run 014, the README's section Release
-1.0).
+and clocking from the first pass of run 014 (the README's section Release
+1.0), which was not signed off.
 
 Not run: the RTL at any PE count other than 24; the directions' cost when a
 stream reaches column 2,048 early (finding R24) has a directed seed but no

@@ -12,3 +12,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,NUM_PE 24 frozen,pdn and IR on placement,,,,,,15904,53122,M8/M9 straps 1.8 um every 6 um (were 1.6 every 10): flow IR with sign-off's strap feed VSS 3.23% -> 1.32% and VDD 2.39% -> 1.38%
 012,NUM_PE 24 frozen,clock tree trials,12.4,0.0,9.3,,,16668,,hold buffers by class; gates split by location and balanced with the working-row gates 15 ps ahead: 5865 -> 4914 hold buffers; moves limited to lower-level nets within 20 um: 4870 and clock-pin slew under 58 ps at TT on gates
 013,band-end RTL,make signoff (closing run),27.2,0.0,4.5,0,0,16664,56474,signoff FAIL: electrical (0.56 ns at 21 clock gate clone SE pins) open; rtl and ir pass (stale pending rows removed); IR VDD 1.04% VSS 1.33%; 0.905 cells/cycle/PE
+014,band-end RTL,make signoff (release attempt),16.0,0.0,3.6,0,0,16666,56483,first pass from empty at b64a6b3: signoff FAIL on clocks (one register clock pin 67.2 ps at TT; limit 60) and a stale electrical pending row (every electrical item passed); ECO clock split pass stopped unfinished (DRT-1231 then slow reroute)

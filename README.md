@@ -6,13 +6,13 @@ extends it to the right and to the left with 16-bit affine-gap scores in a
 systolic chain of 24 PEs, prunes with an X-drop rule, and returns the best
 score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
-memories. It is not signed off: the closing `make signoff` (run 013) passes
-every check but one, the slew at the test enables of some clock gates (see
-Open items).
+memories. It is not signed off: the release `make signoff` (run 014) passes
+every check but one, the slew at one register clock pin (67.2 ps at TT
+against 60 ps; see Open items), so release 1.0 is not made.
 
 ![Routed layout](doc/layout_final.png)
 
-Routed and filled database of run 013, drawn by `scripts/layout_png.py`
+Routed and filled database of run 014, drawn by `scripts/layout_png.py`
 (fill and wires not drawn): slice memories along the south edge, window
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
@@ -31,34 +31,49 @@ distance that cut alignments drifting right.
 
 ## Targets and measured results
 
-Every figure comes from run 013, the closing `make signoff` from a clean
-clone at commit e933d8c (`signoff run signoff/xde.toml --record`, both
-modes, SS, TT and FF), so DRC, LVS, gate-level simulation and equivalence are
-on the same GDS and netlist as the timing. Its record is runs/013.
+Every figure comes from the first pass of run 014, the release `make
+signoff` from an empty build folder in a fresh clone at commit b64a6b3
+(`signoff run signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC,
+LVS, gate-level simulation and equivalence are on the same GDS and netlist as
+the timing. Its record is runs/014.
 
-| Target | Specification | Measured (run 013) |
+| Target | Specification | Measured (run 014) |
 |---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +27.2 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
-| Hold | no negative slack in any mode or corner | +4.5 ps at FF, +13.9 ps at TT and +21.4 ps at SS, both modes |
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +16.0 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
+| Hold | no negative slack in any mode or corner | +3.6 ps at FF, +11.9 ps at TT and +19.7 ps at SS, both modes |
 | Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases |
 | Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) |
-| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,474 placed after the clock tree, hold buffers and routing repair |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,483 placed after the clock tree, hold buffers, routing repair and the ECO |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
-| Utilization | 54% at RTL freeze | 57.1% routed (8,238 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
-| Static IR drop | at most 2% per rail | VDD 1.04%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
-| Clock-pin slew | at most 60 ps at TT | 41.3 ps |
-| Slew at other pins | Liberty's limits | missed: 0.56 ns at 21 SE pins of clock gate clones (0.32 ns), open |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,239 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
+| Static IR drop | at most 2% per rail | VDD 1.03%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
+| Clock-pin slew | at most 60 ps at TT | missed: 67.2 ps at one pin of 8,745 (the next worst 53.5 ps at SS), open |
+| Slew at other pins | Liberty's limits | within them at every corner in both modes; worst 0.314 ns against 0.32 ns, at an SI pin at SS |
 | SLVT share | at most 25% of cells | none |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass |
-| Routing layers | signals on M1 to M7 | no wire above M7 (0.47 mm on M7) |
+| Routing layers | signals on M1 to M7 | no wire above M7 (426 um on M7) |
 | Coverage | 90% lines and branches | 100% lines, 98.97% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) |
 
-Run 013 printed SIGNOFF FAIL on rtl, ir and electrical. The rtl and ir items
-all passed, and they failed only because their rows in signoff/pending had
-become stale; those rows are removed. With the committed pending list the
-remaining miss is listed, so the verdict stands at open. The run was not
-repeated with that list.
+## Release 1.0: not made
+
+Run 014 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
+with an empty build folder and its own kit copy, beside the project folder so
+that the lock check compared the locked limits (it passed). From the kit to
+the sign-off run at commit b64a6b3 it took 223 minutes and printed:
+
+    SIGNOFF FAIL xde (not signed off): 26 passed; failed: clocks, electrical
+
+The electrical items all passed (the shift-mode slew repair of commit 4265b9b
+holds), and the check failed only on its stale pending row, which is removed.
+The clocks check failed on one register clock pin, 67.2 ps at TT. Commits
+bf3dee1 to baac0eb add a clock step to the ECO stage that buffers such a pin
+on the routed database. Its second pass went on from the routed database: the
+router first stopped with DRT-1231 on an untouched net, and once that net's
+wires were destroyed and routed again it did not converge within the session,
+so the run was stopped before finishing and sign-off. No tag was made, and
+the figures above are those of the first pass. The miss stands in
+signoff/pending. `make handoff` was not run on run 014's database.
 
 ## Building and testing
 
@@ -114,23 +129,22 @@ installation; the hand-off SDC names them and sources nothing.
 
 ## Open items
 
-The design is not signed off. Open, each with its figure and cause:
+Open, each with its figure and cause:
 
-- Slew at the test enables of clock gate clones (signoff/pending): the clock
-  stage splits gates with more than 64 registers, and the clones share the
-  scan_en net of the gate they split. Slew was repaired only in functional
-  mode, where scan_en is constant, so 21 SE pins reached 0.56 ns. Commit
-  4265b9b repairs in shift mode too; a clock-stage trial gave 201 ps at the
-  worst SE pin, but that revision has not been routed or signed off.
 - Finding R24 of the design review record: once a stream reaches column
   2,048 before the tail flag is seen, every later strip of the direction
   streams to 2,048. No result changes, but such seeds run far longer; the
   workload is not affected.
-- The release (tag v1.0) waits for a `make signoff` at the last commit.
-  `make handoff` was built once, from run 013's database and report.
-- Hold buffers: the clock stage still inserts about 5,100 (runs/012). The
+- Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
+  and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
   25 ps allowed between the clock pins, and direct register copies.
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
+- Clock-pin slew (signoff/pending): the clock stage can leave a register
+  far from its leaf buffer (run 014: one register of PE 23, 57 um away, 67.2
+  ps at TT against 60 ps). The ECO clock step that buffers such a pin has not
+  completed a run (section Release 1.0); the clock stage itself does not
+  prevent it.
+- The release (tag v1.0) waits for a `make signoff` that passes.
