@@ -66,7 +66,8 @@ ECO stage.
    [ERROR DRT-1231] Pin u_window_loader.qry_buffer\[228\]$_DFF_P_/SE does not have access point
    eco: attempt 1 stopped at u_window_loader.qry_buffer\[228\]$_DFF_P_/SE without an access point; net net4042 routed again
    [INFO DRT-0199]   Number of violations = 1236.
-       Completing 80% with 1176 violations.   (first optimization iteration, 22 minutes in)
+   [INFO DRT-0199]   Number of violations = 1173.
+   [INFO DRT-0195] Start 2nd optimization iteration.
 
 The split itself legalised with 0.6 um of displacement. At commit bf3dee1
 the stage failed to find the instance (its name needs escaped brackets;
@@ -74,11 +75,11 @@ fixed in 38117e5). At 38117e5 the detailed router stopped with DRT-1231 at
 an SE pin far from the new buffer, on a net the ECO had not touched. Commit
 baac0eb destroys that net's wires and runs the router again. The net,
 net4042, is a scan enable branch with many pins, and routing it again left
-1,236 violations after the first iteration, against none before; the next
-iteration was reducing them only slowly (about 1,176 at 80%). At that pace
+1,236 violations after the first pass of the router, against none before,
+and its next iteration, 26 minutes long, left 1,173. At that pace
 the stage would have needed more than the session had left for the
 remaining iterations, finishing, views and sign-off, so the run was stopped
-at @STOPTIME@ UTC, before the ECO stage ended. The second pass produced no
+at 23:45 UTC in the second iteration, before the ECO stage ended. The second pass produced no
 figures.
 
 The first pass's database is the last complete one. ``make handoff`` was not

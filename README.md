@@ -73,7 +73,8 @@ router first stopped with DRT-1231 on an untouched net, and once that net's
 wires were destroyed and routed again it did not converge within the session,
 so the run was stopped before finishing and sign-off. No tag was made, and
 the figures above are those of the first pass. The miss stands in
-signoff/pending. `make handoff` was not run on run 014's database.
+signoff/pending. `make handoff` was not run on run 014's database; it was
+built, hand-off SDC check included, from run 013's database and report.
 
 ## Building and testing
 
