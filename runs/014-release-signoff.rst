@@ -79,7 +79,7 @@ net4042, is a scan enable branch with many pins, and routing it again left
 and its next iteration, 26 minutes long, left 1,173. At that pace
 the stage would have needed more than the session had left for the
 remaining iterations, finishing, views and sign-off, so the run was stopped
-at 23:45 UTC in the second iteration, before the ECO stage ended. The second pass produced no
+at 23:41 UTC in the second iteration, before the ECO stage ended. The second pass produced no
 figures.
 
 The first pass's database is the last complete one. ``make handoff`` was not
