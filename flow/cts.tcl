@@ -213,6 +213,43 @@ foreach clock {core_clk ctl_clk} {
 detailed_placement
 estimate_parasitics -placement
 
+# Far sinks. The builder's clusters can keep a register that placement put away from the rest:
+# in run 014, u_pe_array.g_pe[23].u_pe.row_valid sat 64 um from its BUFx16f leaf buffer among
+# 18 loads and saw 67 ps of clock slew at TT after routing, against sign-off's 60 (the next
+# pins, 45 to 55 um out on lighter nets, stayed under 54 ps at SS). A clock pin more than
+# sink_reach from its driver gets a BUFx4 of its own halfway along, which splits the wire in
+# two. This runs ahead of the tree's balance and of timing repair, which then allow for it.
+set sink_reach 40
+set sink_report [open $reports/cts_far_sinks.txt w]
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} continue
+    lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} continue
+        lassign [pin_location $iterm] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance > $sink_reach} {
+            lappend far_sinks [list $net $iterm $driver_x $driver_y $x $y $distance]
+        }
+    }
+}
+set sink_buffers 0
+foreach far $far_sinks {
+    lassign $far net iterm driver_x driver_y x y distance
+    add_clock_buffer far_sink_buffer_$sink_buffers $net [list $iterm] \
+        [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    puts $sink_report [format "%s/%s %.1f um from the driver of %s, split by far_sink_buffer_%d" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$net getName] $sink_buffers]
+    incr sink_buffers
+}
+close $sink_report
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $sink_buffers clock pins over $sink_reach um from their driver split by a buffer halfway"
+
 # Gated branches. The tree builder takes each clock gate's CLK pin as one sink and allows for
 # the gate and its subtree only roughly: the registers behind the 164 gates arrived 430 to
 # 511 ps at SS against a mean of 439 ps for all core_clk registers, and the paths between
