@@ -6,13 +6,13 @@ extends it to the right and to the left with 16-bit affine-gap scores in a
 systolic chain of 24 PEs, prunes with an X-drop rule, and returns the best
 score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
-memories. It is not signed off: the release `make signoff` (run 014) passes
-every check but one, the slew at one register clock pin (67.2 ps at TT
-against 60 ps; see Open items), so release 1.0 is not made.
+memories. It is not signed off: the first pass of the release `make
+signoff` (run 015) passes every check but one, the slew on two data nets
+(375.5 ps at SS against 320 ps; see Open items), so release 1.0 is not made.
 
 ![Routed layout](doc/layout_final.png)
 
-Routed and filled database of run 014, drawn by `scripts/layout_png.py`
+Routed and filled database of run 014 (first pass), drawn by `scripts/layout_png.py`
 (fill and wires not drawn): slice memories along the south edge, window
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
@@ -31,50 +31,48 @@ distance that cut alignments drifting right.
 
 ## Targets and measured results
 
-Every figure comes from the first pass of run 014, the release `make
-signoff` from an empty build folder in a fresh clone at commit b64a6b3
+Every figure comes from the first pass of run 015, the release `make
+signoff` from an empty build folder in a fresh clone at commit debd59e
 (`signoff run signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC,
 LVS, gate-level simulation and equivalence are on the same GDS and netlist as
-the timing. Its record is runs/014.
+the timing. Its record is runs/015.
 
-| Target | Specification | Measured (run 014) |
+| Target | Specification | Measured (run 015, first pass) |
 |---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +16.0 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
-| Hold | no negative slack in any mode or corner | +3.6 ps at FF, +11.9 ps at TT and +19.7 ps at SS, both modes |
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +18.4 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
+| Hold | no negative slack in any mode or corner | +1.7 ps at FF, +8.8 ps at TT and +18.7 ps at SS, both modes |
 | Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases |
 | Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) |
-| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,483 placed after the clock tree, hold buffers, routing repair and the ECO |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,445 placed after the clock tree, hold buffers and routing repair |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
-| Utilization | 54% at RTL freeze | 57.1% routed (8,239 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
-| Static IR drop | at most 2% per rail | VDD 1.03%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
-| Clock-pin slew | at most 60 ps at TT | missed: 67.2 ps at one pin of 8,745 (the next worst 53.5 ps at SS), open |
-| Slew at other pins | Liberty's limits | within them at every corner in both modes; worst 0.314 ns against 0.32 ns, at an SI pin at SS |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,236 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
+| Static IR drop | at most 2% per rail | VDD 1.00%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
+| Clock-pin slew | at most 60 ps at TT | 40.6 ps at the worst of 8,745 register clock pins (run 014: 67.2 ps, missed) |
+| Slew at other pins | Liberty's limits | missed at SS: 0.3755 ns against 0.32 ns at six pins of two nets, open; within them at TT and FF |
 | SLVT share | at most 25% of cells | none |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass |
-| Routing layers | signals on M1 to M7 | no wire above M7 (426 um on M7) |
+| Routing layers | signals on M1 to M7 | no wire above M7 (398 um on M7) |
 | Coverage | 90% lines and branches | 100% lines, 98.97% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) |
 
 ## Release 1.0: not made
 
-Run 014 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
+Run 015 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
 with an empty build folder and its own kit copy, beside the project folder so
 that the lock check compared the locked limits (it passed). From the kit to
-the sign-off run at commit b64a6b3 it took 223 minutes and printed:
+the sign-off run at commit debd59e it took 202 minutes and printed:
 
-    SIGNOFF FAIL xde (not signed off): 26 passed; failed: clocks, electrical
+    SIGNOFF FAIL xde (not signed off): 27 passed; failed: electrical
 
-The electrical items all passed (the shift-mode slew repair of commit 4265b9b
-holds), and the check failed only on its stale pending row, which is removed.
-The clocks check failed on one register clock pin, 67.2 ps at TT. Commits
-bf3dee1 to baac0eb add a clock step to the ECO stage that buffers such a pin
-on the routed database. Its second pass went on from the routed database: the
-router first stopped with DRT-1231 on an untouched net, and once that net's
-wires were destroyed and routed again it did not converge within the session,
-so the run was stopped before finishing and sign-off. No tag was made, and
-the figures above are those of the first pass. The miss stands in
-signoff/pending. `make handoff` was not run on run 014's database; it was
-built, hand-off SDC check included, from run 013's database and report.
+The clock stage now splits every clock pin more than 40 um from its driver
+(commit debd59e), which cleared run 014's clock-pin miss. The electrical
+check failed at SS on two nets driven by SDFHx1 outputs over long wires
+(375.5 ps and 330.9 ps against 320 ps). Commit a3e9898 adds a step to the
+ECO stage that buffers every data net over 300 ps at SS beside its driver on
+the routed database; its pass had not finished at this commit, and the miss
+stands in signoff/pending. `make handoff` was not run on run 015's database;
+it was built, hand-off SDC check included, from run 013's database and
+report.
 
 ## Building and testing
 
@@ -143,9 +141,8 @@ Open, each with its figure and cause:
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
-- Clock-pin slew (signoff/pending): the clock stage can leave a register
-  far from its leaf buffer (run 014: one register of PE 23, 57 um away, 67.2
-  ps at TT against 60 ps). The ECO clock step that buffers such a pin has not
-  completed a run (section Release 1.0); the clock stage itself does not
-  prevent it.
+- Slew on data nets (signoff/pending): global-route repair aims 10% under
+  Liberty's limit, and routing took two nets driven by SDFHx1 outputs past
+  it (run 015: 375.5 ps at SS against 320 ps). The ECO step that buffers
+  such a net has not completed a run (section Release 1.0).
 - The release (tag v1.0) waits for a `make signoff` that passes.
