@@ -27,11 +27,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # hold ECO on the routed database
-$(BUILD_DIR)/reports/eco_swaps.txt $(BUILD_DIR)/reports/eco_clock_splits.txt $(BUILD_DIR)/reports/eco_slew_buffers.txt &: $(BUILD_DIR)/route.odb flow/eco.tcl $(BACKEND_COMMON)
+$(BUILD_DIR)/reports/eco_swaps.txt $(BUILD_DIR)/reports/eco_clock_splits.txt &: $(BUILD_DIR)/route.odb flow/eco.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/eco_swaps.txt $(BUILD_DIR)/reports/eco_clock_splits.txt \
-		$(BUILD_DIR)/reports/eco_slew_buffers.txt \
 		flow/eco_apply.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
 

@@ -94,46 +94,6 @@ foreach split $splits {
 close $table
 puts "eco: [llength $splits] register clock pins over $eco_clock_slew ps at SS, listed in $reports/eco_clock_splits.txt"
 
-# Data nets over the slew limit. Repair at global route aims 10% under Liberty's 320 ps on
-# global-route parasitics, and routing adds more: in run 015 three nets driven by SDFHx1 outputs
-# came out at 324 to 376 ps at SS, each a long scan or data wire. Each net with a pin over
-# eco_slew at SS, in either mode, is listed by its driver for the second step, which puts a
-# BUFx4 beside the driver to drive the wire.
-set eco_slew 300.0
-set slew_drivers {}
-foreach mode {func shift} {
-    use_mode $mode
-    foreach pin [get_pins */*] {
-        if {[get_property $pin slew_max] <= $eco_slew} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        regsub -all {([][])} [get_full_name $net] {\\\1} net_name
-        set dbnet [$block findNet $net_name]
-        if {$dbnet eq "NULL"} {
-            error "eco: net $net_name of [get_full_name $pin] is not in the database"
-        }
-        # clock nets are judged by the clock step above, supplies carry no slew
-        if {[$dbnet getSigType] ne "SIGNAL"} continue
-        set drivers [lmap iterm [$dbnet getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        if {[llength $drivers] != 1} {
-            error "eco: net [$dbnet getName] over $eco_slew ps at [get_full_name $pin] has [llength $drivers] drivers"
-        }
-        set driver [lindex $drivers 0]
-        set entry [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
-        if {$entry ni $slew_drivers} {
-            lappend slew_drivers $entry
-            puts [format "eco: %s %.1f ps at SS in %s; net %s listed by its driver %s/%s" \
-                [get_full_name $pin] [get_property $pin slew_max] $mode [$dbnet getName] {*}$entry]
-        }
-    }
-}
-set table [open $reports/eco_slew_buffers.txt w]
-foreach entry $slew_drivers {
-    puts $table $entry
-}
-close $table
-puts "eco: [llength $slew_drivers] nets over $eco_slew ps at SS, listed in $reports/eco_slew_buffers.txt"
-
 # results
 set table [open $reports/eco_swaps.txt w]
 foreach name $swapped {

@@ -27,16 +27,7 @@ while {[gets $list line] >= 0} {
     lappend splits $line
 }
 close $list
-
-# Each listed slew driver gets a BUFx4 beside it, which takes over the net and its loads; the
-# driver then drives only the buffer's input.
-set slew_drivers {}
-set list [open $build/reports/eco_slew_buffers.txt]
-while {[gets $list line] >= 0} {
-    lappend slew_drivers $line
-}
-close $list
-if {[llength $splits] || [llength $slew_drivers]} {
+if {[llength $splits]} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3 0.30
@@ -75,27 +66,6 @@ if {[llength $splits] || [llength $slew_drivers]} {
         }
         lappend buffers $buffer
         puts "eco: $name/$mterm ($slew ps at SS) split from [$net getName] by [$buffer getName]"
-    }
-    foreach entry $slew_drivers {
-        lassign $entry name mterm
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [set driver [$inst findITerm $mterm]] eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
-            error "eco: cannot find the driver $name/$mterm"
-        }
-        lassign [$driver getAvgXY] ok x y
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_slew_buffer_[llength $buffers]]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set input [odb::dbNet_create $block [$buffer getName]_net]
-        $driver disconnect
-        $driver connect $input
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend buffers $buffer
-        puts "eco: net [$net getName] of $name/$mterm taken over by [$buffer getName]"
     }
     set held {}
     foreach inst [$block getInsts] {
@@ -147,6 +117,6 @@ if {[llength $splits] || [llength $slew_drivers]} {
         error "eco: detailed routing after the clock splits ended with [lindex $violations end] violations"
     }
 }
-puts "eco: [llength $splits] clock pins split, [llength $slew_drivers] nets given a slew buffer"
+puts "eco: [llength $splits] clock pins split"
 check_placement -verbose
 write_db $build/eco.odb
