@@ -90,6 +90,62 @@ went on from route.odb of the first pass.
    eco: 5 nets over 300.0 ps at SS, listed in build/xde/reports/eco_slew_buffers.txt
 
 The ECO stage's extraction gave the same slews as sign-off's on these pins
-(363.2 ps at the AO21 input on both). Its first router iteration reported
-1,073 violations at 80% of the block; the pass had not finished at this
-commit.
+(363.2 ps at the AO21 input on both). The five buffers legalised, and the
+detailed router then took the whole block again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1241.    (0th iteration, 28.5 minutes)
+   [INFO DRT-0199]   Number of violations = 1172.    (1st iteration, about 30 minutes)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_strip_loader.row_in_index\[0\]$_DFF_P_/SI does not have access point
+   eco: attempt 1 stopped at u_strip_loader.row_in_index\[0\]$_DFF_P_/SI without an access point; net _04515_ routed again
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+As in run 014's ECO pass, the router stopped with DRT-1231 on a pin that the
+ECO had not touched (here an SI pin), an hour in, and its retry started again
+from the 0th iteration. At about 30 minutes an iteration the stage, and then
+finishing, views and sign-off, would have ended after the session, so the
+run was stopped at the retry's first iteration. The second pass produced no
+figures.
+
+Two things were measured on the first pass's databases:
+
+- The SLVT twin of each of the five driving flops (same layout, no routing)
+  was tried in a timing session on the final database and extraction: the
+  worst pin fell from 375.5 ps to 329.4 ps, still over 320 ps, and the plan
+  keeps SLVT off flops, so it was not used.
+- The worst pin, ``u_slice_store.low_pair[4]`` SI, had 264 ps on placement
+  parasitics (route.odb, SS) against 375.5 ps extracted. Its net joins a
+  memory read register's QN to an AO21 input and, as a scan link, to the SI
+  pin of a register in another group of its chain: the clock stage orders
+  each chain by clock leaf, which lengthened the chains' scan wiring from
+  27.6 mm to 43.4 mm, and repair at global route, which aims 10% under the
+  limit, did not reach it.
+
+What follows from this run:
+
+- The clock-pin miss of run 014 is fixed at the clock stage.
+- The slew miss stands in signoff/pending. A detailed route on the routed
+  database takes the whole block (1,241 violations in its 0th iteration from
+  five buffers) and stops on DRT-1231 at untouched pins, so a fix belongs
+  before detailed routing: a larger slew margin for repair at global route,
+  or a buffer on each scan link that the regrouping makes long.
+- ``make handoff`` was run on the first pass's database (section Hand-off
+  on the first pass).
+
+Hand-off on the first pass
+--------------------------
+
+``make -j3 handoff THREADS=1`` ran at commit debd59e in a copy of the
+first pass's build folder (the copy's checkout was dated before the build,
+so that make took the routed stages as up to date; it made the corner-free
+views (netlist, scan chains, SPEF, LEF) again from final.odb, kept the run's
+Liberty views, made the hand-off SDCs and collected the files).
+
+.. code-block:: text
+
+   handoff_sdc: shift SS min         project     18.70 ps  hand-off     18.70 ps  same
+   handoff_sdc: shift FF min         project      1.66 ps  hand-off      1.66 ps  same
+   handoff_sdc: PASS, 36 worst slacks equal
+   handoff: 13 files in build/xde/handoff, commit debd59e, SIGNOFF FAIL xde (not signed off)

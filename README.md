@@ -12,7 +12,7 @@ signoff` (run 015) passes every check but one, the slew on two data nets
 
 ![Routed layout](doc/layout_final.png)
 
-Routed and filled database of run 014 (first pass), drawn by `scripts/layout_png.py`
+Routed and filled database of run 015 (first pass), drawn by `scripts/layout_png.py`
 (fill and wires not drawn): slice memories along the south edge, window
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
@@ -65,14 +65,18 @@ the sign-off run at commit debd59e it took 202 minutes and printed:
     SIGNOFF FAIL xde (not signed off): 27 passed; failed: electrical
 
 The clock stage now splits every clock pin more than 40 um from its driver
-(commit debd59e), which cleared run 014's clock-pin miss. The electrical
-check failed at SS on two nets driven by SDFHx1 outputs over long wires
-(375.5 ps and 330.9 ps against 320 ps). Commit a3e9898 adds a step to the
-ECO stage that buffers every data net over 300 ps at SS beside its driver on
-the routed database; its pass had not finished at this commit, and the miss
-stands in signoff/pending. `make handoff` was not run on run 015's database;
-it was built, hand-off SDC check included, from run 013's database and
-report.
+(commit debd59e), which cleared run 014's clock-pin miss (worst clock pin
+40.6 ps at TT). The electrical check failed at SS on two nets driven by
+SDFHx1 outputs over long wires (375.5 ps and 330.9 ps against 320 ps). A
+step in the ECO stage that buffered each such net beside its driver on the
+routed database (commit a3e9898) was run from the first pass's routed
+database: the detailed router took the whole block again (1,241, then 1,172
+violations) and stopped with DRT-1231 at an untouched SI pin an hour in, so
+the pass was stopped and the step taken out again (commit df78bd8). The
+flow on main is the one that made the first pass. The miss stands in
+signoff/pending; runs/015 gives the analysis and the next fix, before
+detailed routing. `make handoff` was run on the first pass's database
+(section Hand-off views of the integration notes).
 
 ## Building and testing
 
@@ -141,8 +145,10 @@ Open, each with its figure and cause:
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
-- Slew on data nets (signoff/pending): global-route repair aims 10% under
-  Liberty's limit, and routing took two nets driven by SDFHx1 outputs past
-  it (run 015: 375.5 ps at SS against 320 ps). The ECO step that buffers
-  such a net has not completed a run (section Release 1.0).
+- Slew on data nets (signoff/pending): repair at global route aims 10%
+  under Liberty's limit on global-route parasitics, and routing took two
+  nets driven by SDFHx1 outputs past it (run 015: 375.5 ps at SS against
+  320 ps); one is a scan link that the clock stage's chain regrouping by
+  clock leaf made long. A buffer on the routed database did not route in
+  time (DRT-1231); the fix belongs at or before global-route repair.
 - The release (tag v1.0) waits for a `make signoff` that passes.
