@@ -106,7 +106,7 @@ As in run 014's ECO pass, the router stopped with DRT-1231 on a pin that the
 ECO had not touched (here an SI pin), an hour in, and its retry started again
 from the 0th iteration. At about 30 minutes an iteration the stage, and then
 finishing, views and sign-off, would have ended after the session, so the
-run was stopped at the retry's first iteration. The second pass produced no
+run was stopped at 05:05 UTC, 22 minutes into the retry's 0th iteration. The second pass produced no
 figures.
 
 Two things were measured on the first pass's databases:
@@ -131,6 +131,16 @@ What follows from this run:
   five buffers) and stops on DRT-1231 at untouched pins, so a fix belongs
   before detailed routing: a larger slew margin for repair at global route,
   or a buffer on each scan link that the regrouping makes long.
+
+A last trial after the pass was stopped: the ECO stage's routing commands
+(incremental global route, then ``detailed_route -droute_end_iter 1``) on
+the first pass's route.odb with no edit at all, at 8 threads. Its 0th
+iteration took 28 minutes and ended with 1,168 violations, against 0 when
+route.odb was written. The router's work on a routed database therefore
+does not come from the ECO's edits: it takes the whole block again whatever
+changed, so on this block any change after detailed routing costs a detailed
+route of its own. The trial was stopped there; why the written routing
+reads back with violations was not found.
 - ``make handoff`` was run on the first pass's database (section Hand-off
   on the first pass).
 

@@ -72,7 +72,10 @@ step in the ECO stage that buffered each such net beside its driver on the
 routed database (commit a3e9898) was run from the first pass's routed
 database: the detailed router took the whole block again (1,241, then 1,172
 violations) and stopped with DRT-1231 at an untouched SI pin an hour in, so
-the pass was stopped and the step taken out again (commit df78bd8). The
+the pass was stopped and the step taken out again (commit df78bd8). A
+detailed route of the unedited routed database also ended its first
+iteration with 1,168 violations, so on this block any change after detailed
+routing costs a detailed route of its own. The
 flow on main is the one that made the first pass. The miss stands in
 signoff/pending; runs/015 gives the analysis and the next fix, before
 detailed routing. `make handoff` was run on the first pass's database
