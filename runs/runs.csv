@@ -13,4 +13,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 012,NUM_PE 24 frozen,clock tree trials,12.4,0.0,9.3,,,16668,,hold buffers by class; gates split by location and balanced with the working-row gates 15 ps ahead: 5865 -> 4914 hold buffers; moves limited to lower-level nets within 20 um: 4870 and clock-pin slew under 58 ps at TT on gates
 013,band-end RTL,make signoff (closing run),27.2,0.0,4.5,0,0,16664,56474,signoff FAIL: electrical (0.56 ns at 21 clock gate clone SE pins) open; rtl and ir pass (stale pending rows removed); IR VDD 1.04% VSS 1.33%; 0.905 cells/cycle/PE
 014,band-end RTL,make signoff (release attempt),16.0,0.0,3.6,0,0,16666,56483,first pass from empty at b64a6b3: signoff FAIL on clocks (one register clock pin 67.2 ps at TT; limit 60) and a stale electrical pending row (every electrical item passed); ECO clock split pass stopped unfinished (DRT-1231 then slow reroute)
-015,band-end RTL,make signoff (release run),18.4,0.0,1.7,0,0,16663,56445,first pass from empty at debd59e: clocks pass (worst clock pin 40.6 ps at TT; 19 far clock pins split at the clock stage); signoff FAIL on electrical only (375.5 ps at SS on two SDFHx1-driven nets; limit 320)
+015,band-end RTL,make signoff (release run),18.4,0.0,1.7,0,0,16663,56445,first pass from empty at debd59e: clocks pass (worst clock pin 40.6 ps at TT; 19 far clock pins split at the clock stage); signoff FAIL on electrical only (375.5 ps at SS on two SDFHx1-driven nets; limit 320); ECO slew buffer pass stopped (whole-block reroute, DRT-1231)
