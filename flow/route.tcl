@@ -62,7 +62,12 @@ file delete $reports/grt_timing.rpt
 corner_slacks $reports/grt_timing.rpt
 widen_crossing_hold
 set hold_margin 10
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired here to 65% of the limit (208 ps at SS against 320). On run 015's database,
+# extraction read up to 1.44 times the global-route estimate on nets estimated above 180 ps
+# (two SDFHx1 outputs on long wires: 261 to 375.5 ps and 243.5 to 330.9 ps), while the
+# median was 1.0; the margin of 10 repaired nothing over 288 ps and left those two over the
+# limit at sign-off. 208 ps times 1.44 is 300 ps.
+repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 reroute_changes $reports/grt_congestion_func.rpt
