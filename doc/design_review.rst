@@ -119,7 +119,7 @@ count with them. R24 came from the fix of R23 and is open.
      - ``signoff run --early`` judges the SDC in both modes (sdc,
        constrained, exceptions pass), and so does the full run (runs 008
        and 009). Shift hold at FF missed by 2.1 ps on scan_en in run 009;
-       in run 015 (first pass) hold in shift is +1.7 ps at FF and
+       in run 016 (the release run) hold in shift is +1.0 ps at FF and
        the sdc, constrained and exceptions checks pass.
    * - R12
      - Cycle counts were ambiguous under result back-pressure.
@@ -165,8 +165,8 @@ count with them. R24 came from the fix of R23 and is open.
        at 68.4 mW (runs 004 and 005). Sign-off IR on the routed database
        (runs 008 and 009, 70.2 mW with the workload): VDD 1.86%, VSS 3.35%,
        failing on VSS along the south edge, below the first row of VSS bumps.
-       With M8 and M9 straps 1.8 um wide every 6 um (run 011), run 015
-       (first pass) gives VDD 1.00% and VSS 1.33% at 70.0 mW: pass.
+       With M8 and M9 straps 1.8 um wide every 6 um (run 011), run 016
+       (the release run) gives VDD 1.02% and VSS 1.33% at 70.0 mW: pass.
    * - R17
      - The cell budget left out about 7,500 cells added in placement.
      - minor

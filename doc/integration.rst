@@ -25,7 +25,7 @@ the pins. The Liberty views give each clock pin the earliest and the latest
 arrival at the registers (its min and max clock tree paths), and the port
 budgets count from the mean. The chip's clock tree should treat each clock pin
 as a sink that already has this latency. The figures below are sign-off's
-mean arrivals at the registers in run 015 (first pass), extracted.
+mean arrivals at the registers in run 016, the release run, extracted.
 
 ===========  ===========  ===========  ===========
 Clock        SS           TT           FF
@@ -154,10 +154,10 @@ VSS pads 25 um further in both directions. A copy whose bumps sit elsewhere
 has a different drop and must be analysed again.
 
 The limit is 2% of the 0.7 V supply per rail, from the bumps to the cells. Run
-015 (first pass) gives the block 1.00% on VDD and 1.33% on VSS at 70.0 mW, worst at the
+016 gives the block 1.02% on VDD and 1.33% on VSS at 70.0 mW, worst at the
 south-west slice memory on VSS. The chip's own drop down to the bumps adds to
 the block's, so the chip must share out the 2% limit between the levels. This
-leaves the chip 1.00% on VDD and 0.67% on VSS.
+leaves the chip 0.98% on VDD and 0.67% on VSS.
 
 Estimated figures
 -----------------
@@ -171,10 +171,12 @@ estimates wherever a memory is involved.
 ==================================  ==========  ===============================================
 Figure                              Run         Depends on the memory model through
 ==================================  ==========  ===============================================
-setup slack +18.4 ps at SS          run 015     paths into and out of the memories
-hold slack +1.7 ps at FF            run 015     paths into and out of the memories
-power 70.0 mW                       run 015     57.4 mW of it in the memories: Liberty plus 2.5 mW
-IR drop VDD 1.00%, VSS 1.33%        run 015     the power above
+setup slack +6.8 ps at SS           run 016     paths into and out of the memories (the worst path,
+                                                from a PE to the X-drop unit, has no memory)
+hold slack +1.0 ps at FF            run 016     paths into and out of the memories (the worst path, a
+                                                scan link between two registers, has no memory)
+power 70.0 mW                       run 016     57.4 mW of it in the memories: Liberty plus 2.5 mW
+IR drop VDD 1.02%, VSS 1.33%        run 016     the power above
 Liberty views at SS and FF          hand-off    memory timing from the typical view
 ==================================  ==========  ===============================================
 
@@ -229,10 +231,8 @@ to 340 ps (a one-off trial on the database of the run 013 record). The files
 are meant for timing the block's netlist with its SPEF. The chip times the
 block by its Liberty views.
 
-``make handoff`` was last run on the database of run 015's first pass
-(commit debd59e, in a copy of that run's build folder; the netlist, scan
-chain, SPEF and LEF views were made again from its final database, and the
-Liberty views were the run's own): it passed the comparison (36 worst slacks
-equal) and collected the 13 files above. The sign-off report it carries
-says SIGNOFF FAIL, on the slew of two data nets (README, section Open
-items), so these views are not a release.
+``make handoff`` was last run on the database of run 016, the release run of
+1.0, in the clone that made it (commit 9da61d5): it passed the comparison
+(36 worst slacks equal) and collected the 13 files above, with a manifest
+that carries the run's ``SIGNOFF PASS`` line. The manifest notes one change
+in the work tree, runs/signoff.csv, which the sign-off run writes.

@@ -347,7 +347,7 @@ Commit meetings and Resets of its description):
 Every check of the three meeting runs and of the reset monitors' release edges
 fails on its planted fault (section Planted faults of the testbench
 description). All eleven runs passed on the RTL and, in gate-level simulation,
-on the synthesised and the final netlists, in the first pass of run 015 (the
+on the synthesised and the final netlists, in run 016, the release run (the
 README's section Release 1.0).
 
 Not run: no rule is proved formally; both clocks are simulated in phase, so

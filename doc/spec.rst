@@ -587,7 +587,7 @@ Floorplan and clocking
 
 .. image:: layout_final.png
 
-The picture shows the routed block of the first pass of run 015: the
+The picture shows the routed block of run 016, the release run: the
 slice memories along the south edge, the window memories under the west part
 of the north pins, and the PEs, the max tree and the control between them
 (blue memories, orange flops, red clock gates, green buffers, grey logic).
@@ -664,9 +664,9 @@ of the memories' 50 ps input hold. The ctl_clk tree, with about 500
 registers, gets six BUFx4 stages at its root to meet core_clk's mean
 arrival. Leaf buffers that drive only registers stand among them, and a
 clock pin more than 40 um from its driver gets a BUFx4 of its own halfway
-along (19 pins in run 015).
+along (19 pins in run 016).
 
-In run 015 the clock stage (placement parasitics) gave
+In run 016 the clock stage (placement parasitics) gave
 these latencies from the clock pins to the registers:
 
 ========  =========  ======================  ======================
@@ -678,11 +678,11 @@ ctl_clk   501        373 ps (spread 29 ps)   216 ps (spread 17 ps)
 
 In run 014 one register of PE 23 was placed 64 um from its leaf buffer,
 which gave its clock pin 67.2 ps of slew at TT against the limit of 60 ps.
-The split of far clock pins fixes that at the clock stage: in run 015 the
-worst register clock pin had 40.6 ps at TT, and the core_clk spread at SS
+The split of far clock pins fixes that at the clock stage: in run 016 the
+worst register clock pin had 40.5 ps at TT, and the core_clk spread at SS
 at the clock stage rose from 103 ps (run 014) to 120 ps. The ECO stage still
 lists every register clock pin over 58 ps at SS on the routed database, to
-buffer it there; it listed none in run 015, and that step has not completed
+buffer it there; it listed none in runs 015 and 016, and that step has not completed
 a run with a split. The Liberty views of the hand-off give each clock pin
 its latency from the routed and extracted database.
 
@@ -699,8 +699,8 @@ is compared with the model, result for result and cycle count for cycle
 count, by the testbench on the regression, directed and workload seeds, at
 24 PEs only; other PE counts were run in the model alone. The throughput and
 band figures are from the workload run, and the figures of section Floorplan
-and clocking from the first pass of run 015 (the README's section Release
-1.0), which was not signed off.
+and clocking from run 016, the signed-off release run (the README's section
+Release 1.0).
 
 Not run: the RTL at any PE count other than 24; the directions' cost when a
 stream reaches column 2,048 early (finding R24) has a directed seed but no

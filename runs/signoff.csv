@@ -3,16 +3,16 @@ xde,bench_band_bases,504
 xde,bench_cells_per_cycle,21.724
 xde,bench_pe_count,24
 xde,bench_seeds_per_kcycle,3.891
-xde,cell_area_um2,8236.31
+xde,cell_area_um2,8253.61
 xde,cells_per_cycle_per_pe,0.905167
 xde,core_area_um2,29400
 xde,die_area_um2,30943.4
 xde,excepted_endpoints,0
 xde,exceptions,1
-xde,hold_slack_ns,0.001659
+xde,hold_slack_ns,0.001043
 xde,period_ns,1.25
-xde,power_mw,70.0334
-xde,setup_slack_ns,0.018447
+xde,power_mw,70.0403
+xde,setup_slack_ns,0.006779
 xde,synth_cells,50966
 xde,timed_endpoints,46497
-xde,wire_length_um,441713
+xde,wire_length_um,441774

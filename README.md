@@ -6,13 +6,12 @@ extends it to the right and to the left with 16-bit affine-gap scores in a
 systolic chain of 24 PEs, prunes with an X-drop rule, and returns the best
 score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
-memories. It is not signed off: the first pass of the release `make
-signoff` (run 015) passes every check but one, the slew on two data nets
-(375.5 ps at SS against 320 ps; see Open items), so release 1.0 is not made.
+memories. Release 1.0 is signed off: the release `make signoff` from an
+empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`.
 
 ![Routed layout](doc/layout_final.png)
 
-Routed and filled database of run 015 (first pass), drawn by `scripts/layout_png.py`
+Routed and filled database of run 016, drawn by `scripts/layout_png.py`
 (fill and wires not drawn): slice memories along the south edge, window
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
@@ -31,55 +30,68 @@ distance that cut alignments drifting right.
 
 ## Targets and measured results
 
-Every figure comes from the first pass of run 015, the release `make
-signoff` from an empty build folder in a fresh clone at commit debd59e
-(`signoff run signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC,
-LVS, gate-level simulation and equivalence are on the same GDS and netlist as
-the timing. Its record is runs/015.
+Every figure comes from run 016, the release `make signoff` from an empty
+build folder in a fresh clone at commit 9da61d5 (`signoff run
+signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
+gate-level simulation and equivalence are on the same GDS and netlist as the
+timing. Its record is runs/016.
 
-| Target | Specification | Measured (run 015, first pass) |
+| Target | Specification | Measured (run 016) |
 |---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +18.4 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
-| Hold | no negative slack in any mode or corner | +1.7 ps at FF, +8.8 ps at TT and +18.7 ps at SS, both modes |
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
+| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes |
 | Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases |
 | Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) |
-| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,445 placed after the clock tree, hold buffers and routing repair |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
-| Utilization | 54% at RTL freeze | 57.1% routed (8,236 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
-| Static IR drop | at most 2% per rail | VDD 1.00%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
-| Clock-pin slew | at most 60 ps at TT | 40.6 ps at the worst of 8,745 register clock pins (run 014: 67.2 ps, missed) |
-| Slew at other pins | Liberty's limits | missed at SS: 0.3755 ns against 0.32 ns at six pins of two nets, open; within them at TT and FF |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
+| Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
+| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins |
+| Slew at other pins | Liberty's limits | 271.3 ps at the worst pin at SS, 253.2 ps at TT, 261.6 ps at FF (limit 320 ps); capacitance at most 17.7 fF against 23.0 |
 | SLVT share | at most 25% of cells | none |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass |
-| Routing layers | signals on M1 to M7 | no wire above M7 (398 um on M7) |
+| Routing layers | signals on M1 to M7 | no wire above M7 (397 um on M7) |
 | Coverage | 90% lines and branches | 100% lines, 98.97% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) |
 
-## Release 1.0: not made
+## Release 1.0
 
-Run 015 ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
-with an empty build folder and its own kit copy, beside the project folder so
-that the lock check compared the locked limits (it passed). From the kit to
-the sign-off run at commit debd59e it took 202 minutes and printed:
+Release 1.0 is tagged `v1.0`. Its figures come from run 016: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9da61d5, with
+an empty build folder and its own kit copy, beside the project folder so that
+the lock check compared the locked limits (it passed). From the kit copy to
+the end of the sign-off run it took 193 minutes and printed:
 
-    SIGNOFF FAIL xde (not signed off): 27 passed; failed: electrical
+    SIGNOFF PASS xde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The clock stage now splits every clock pin more than 40 um from its driver
-(commit debd59e), which cleared run 014's clock-pin miss (worst clock pin
-40.6 ps at TT). The electrical check failed at SS on two nets driven by
-SDFHx1 outputs over long wires (375.5 ps and 330.9 ps against 320 ps). A
-step in the ECO stage that buffered each such net beside its driver on the
-routed database (commit a3e9898) was run from the first pass's routed
-database: the detailed router took the whole block again (1,241, then 1,172
-violations) and stopped with DRT-1231 at an untouched SI pin an hour in, so
-the pass was stopped and the step taken out again (commit df78bd8). A
-detailed route of the unedited routed database also ended its first
-iteration with 1,168 violations, so on this block any change after detailed
-routing costs a detailed route of its own. The
-flow on main is the one that made the first pass. The miss stands in
-signoff/pending; runs/015 gives the analysis and the next fix, before
-detailed routing. `make handoff` was run on the first pass's database
-(section Hand-off views of the integration notes).
+The six items that do not apply, as the run gave them: the configuration
+freezes nothing (frozen); the kit has no antenna rules (antenna); no rebuilt
+view is listed (rebuilt); no macro is a hardened block (levels); no fault is
+listed for the run (faults); and the run wrote runs/signoff.csv rather than
+compare with it (record). There is no signoff/pending or tb/pending file:
+no check is open.
+
+Closed in this release, after run 015 missed it: the slew of data nets.
+Repair at global route now aims at 65% of Liberty's limit (208 ps at SS)
+instead of 90%, because on run 015's databases extraction read up to 1.44
+times the global-route estimate (`scripts/slew_estimates.tcl` and
+`scripts/slew_ratio.py`). In run 016 the worst pin has 271.3 ps at SS against
+320 ps, and the largest ratio was 1.41. Setup slack at SS is +6.8 ps,
+against +18.4 ps in run 015, and hold at FF +1.0 ps (run 015: +1.7 ps); the
+worst setup path, from a PE to the X-drop unit, was not traced to the change.
+
+The commits after 9da61d5 up to the tag change only the README, the
+documents under doc/ and the run records (`git diff --stat 9da61d5 v1.0`),
+so the tag builds the design and layout of run 016. What stays open is in
+section Open items; none of it is a sign-off miss.
+
+`make -j6 handoff THREADS=1` then ran in the same clone on run 016's
+database (3 minutes): the project's SDC and the hand-off SDC gave the same
+36 worst slacks, and it collected the 13 files of the hand-off with a
+manifest that carries `SIGNOFF PASS xde`, commit 9da61d5, and the work
+tree's one change, runs/signoff.csv as the run wrote it (integration notes,
+section Hand-off views). The views are not committed; `make signoff` and
+then `make handoff` rebuild them from the tag.
 
 ## Building and testing
 
@@ -148,10 +160,8 @@ Open, each with its figure and cause:
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
-- Slew on data nets (signoff/pending): repair at global route aims 10%
-  under Liberty's limit on global-route parasitics, and routing took two
-  nets driven by SDFHx1 outputs past it (run 015: 375.5 ps at SS against
-  320 ps); one is a scan link that the clock stage's chain regrouping by
-  clock leaf made long. A buffer on the routed database did not route in
-  time (DRT-1231); the fix belongs at or before global-route repair.
-- The release (tag v1.0) waits for a `make signoff` that passes.
+- Hold at FF is +1.0 ps in both modes (run 016). The worst path is a scan
+  link between two read registers of the slice memories (QN to SI, under
+  different clock gates), which the functional mode times too. The ECO stage
+  swaps data cells to RVT below 3 ps of extracted hold; it listed this one
+  short path and could swap nothing on it, since it has only the two flops.
