@@ -144,10 +144,51 @@ PE 0 takes the flag of the row above from the previous bottom row:
 - In a later strip ``tail_{-1}(c)`` is true for ``c >= e_{s-1}``, the column at
   which the previous strip's last PE raised its flag.
 - When the previous strip's stream reached column 2,048 before its last PE's
-  flag was seen (``e_{s-1} + P + 5 > 2048``, or no flag at all), PE 0 never
-  raises its flag, and the strip streams to 2,048. This is safe, since it only
-  computes dead cells, but it carries on: every later strip of the direction
-  then streams to 2,048 as well.
+  flag was seen (``e_{s-1} + P + 5 > 2048``, or no flag at all), the two
+  releases differ.
+
+  - Release 1.0: PE 0 never raises its flag, and the strip streams to 2,048.
+    This is safe, since it only computes dead cells, but it carries on: every
+    later strip of the direction then streams to 2,048 as well (design review
+    record, finding R24).
+  - Release 1.1: PE 0 takes the flag from the previous bottom row's band once
+    the band tracker has seen that whole row. With ``hi_{s-1}`` its last live
+    column and ``rho_{s-1} = iota_{s-1}(J_{s-1}) + P + 6`` the cycle from which
+    the sequencer knows the row's last column, ``tail_{-1}(c)`` is true for
+    ``c >= hi_{s-1} + 1`` in every column issued in cycle ``rho_{s-1} + 1`` or
+    later, and false in the columns issued before. The strip then ends by its
+    own tail flag like any other.
+
+Why the release 1.1 rule never loses a live cell. The previous strip streamed
+every column up to 2,048, so its bottom row is known at every column, and it
+is dead at every column after ``hi_{s-1}``, which is what ``tail_{-1}(c)`` for
+``c >= hi_{s-1} + 1`` states; the flag rule above is then exact by the same
+argument as before. A column issued before ``rho_{s-1} + 1`` sees the flag
+false, which declares nothing dead: it can only lengthen the stream. The
+cases:
+
+- The band tracker finishes after PE 0 starts (always so when the previous
+  stream ended at 2,048, since ``rho_{s-1}`` lies ``P + 6`` cycles after its
+  last issue and the strip starts at least 4 after it): the early columns
+  compute as in release 1.0 and the flag appears from the first column issued
+  after ``rho_{s-1}``. The flag of a row is monotone in ``c`` in both parts, so
+  the tail rule sees a flag that rises once and stays.
+- The bottom row's only live cell is column 0 (``lb = hi = 0``): the flag is
+  true from column 1. Column 0 is streamed (``b_s = 0``), so the vertical gap
+  from the origin goes on into the strip's rows as before.
+- ``hi_{s-1} = 2048``: the flag would start at 2,049, which is never issued,
+  so the strip streams to 2,048 as in release 1.0. The live cell at 2,048 is
+  computed in every row below it.
+- The last strip, when ``P`` does not divide 2,048: its rows past 2,048 are
+  dead and pass the flag on, as before. The last strip has no successor, so
+  its own bottom row (empty in this case) gives no flag; the strip before it
+  has a bottom row of real cells, and the rule treats it like any other.
+- Left extensions: the rules are those of the right extension, and the
+  sequencer drops a pending wait at each direction start, so the right
+  extension's last strip never gives the left one a flag. Strip 0 of either
+  direction takes its flag from row 0.
+- An empty previous bottom row ends the direction (stop reason 1), so no
+  strip follows it.
 
 A strip's bottom row is the output of the last PE. Its live band width is
 ``W_s = hi - lb + 1`` over its first and last live columns, or 0 when it has
@@ -202,6 +243,18 @@ issues no column in the first cycle in which it sees the flag set, so the stream
 ends after column ``e_s + P + 5``. The flag of strip ``s`` is seen from cycle
 ``tau_s + P + 6`` on, so a stream that does not reach 2,048 has at least
 ``P + 6`` columns.
+
+Release 1.1 adds the wait for a stream that ends at 2,048 without the flag.
+At the stream's end the sequencer notes that it waits and the strip's parity.
+The band tracker registers, beside the band, the strip parity that the bottom
+row's columns carried through the PE chain. The first cycle in which the
+tracker shows a whole row (``band_done``) of the noted parity is
+``rho_{s-1}``; at its end the sequencer loads ``lb + W`` of that row, which is
+``hi_{s-1} + 1``, as the tail column, and the columns issued from the next
+cycle on compare with it. The row of the same parity two strips back cannot be
+mistaken for it: strip ``s`` launches only once strip ``s-1``'s band start has
+been seen, so the tracker follows strip ``s-1``'s row before strip ``s`` even
+starts. The next stream end replaces the wait, and a direction start drops it.
 
 Strip starts
 ~~~~~~~~~~~~
@@ -389,22 +442,37 @@ the start score 0 and the threshold stays at -10. Row 0 is -6 in every column,
 so ``L0 = 2048``, PE 0 never sees a dead row above, and strip 0 streams 2,049
 columns from ``tau_0 = 37``. From row 4 on only columns 0 (-6, the vertical gap)
 and 1 (-9) stay live, so every later strip has ``b = 0`` and ``W = 2``. Strip 0's
-stream reached 2,048 without a tail flag, so every later strip streams to
-2,048 as well (section Strips and bands), although only its first two columns
-hold live cells.
+stream reached 2,048 without a tail flag.
 
 ``tau_1 = 37 + 2049 + 4 = 2090`` (stream bound). Its offset from ``t_d`` is
-2,089, odd, as ``b_1 = 0`` requires. Each later strip then starts 2,054 cycles
-after the one before, the stream bound plus one cycle for the parity rule.
+2,089, odd, as ``b_1 = 0`` requires.
+
+Release 1.1. The sequencer knows strip 0's whole bottom row from
+``rho_0 = iota_0(2048) + P + 6 = 2085 + 42 = 2127``, so the columns of strip 1
+issued from cycle 2,128 on, column 38 and later, see the flag of the row above
+from ``hi_0 + 1 = 2``. Every row of strip 1 is dead at column 38, so the last
+PE raises its flag at ``e_1 = 38`` and the stream ends at
+``J_1 = 38 + 36 + 5 = 79``. Every later strip takes ``e_{s-1} = 38`` from the strip
+before, streams columns 0 to 79 and starts 84 cycles after the one before (the
+stream bound, 80 + 4, whose offset keeps the parity): ``tau_2 = 2174`` and
+``tau_56 = 2174 + 54 x 84 = 6710``.
 
 The last strip is ``S_last = ceil(2048/36) - 1 = 56``. It holds rows 2,017 to
-2,052 and starts in cycle 115,060. PEs 0 to 31 compute rows 2,017 to 2,048, and
-row 2,048 ends with -6 and -9 in columns 0 and 1. PEs 32 to 35 hold rows 2,049
-to 2,052, which are dead, so the bottom row of strip 56 is empty and
-``W_56 = 0``. The direction stops with reason 2 (query end) in cycle
-``iota_56(2048) + P + 9 = 117108 + 45 = 117153``. Over both directions the seed
-counts 56 x 2 strips of ``W = 2`` for ``2 x 56 x 36 x 2 = 8064`` cells, 114 strips,
-and the result carries 234,307 cycles.
+2,052. PEs 0 to 31 compute rows 2,017 to 2,048, and row 2,048 ends with -6 and
+-9 in columns 0 and 1. PEs 32 to 35 hold rows 2,049 to 2,052, which are dead,
+so the bottom row of strip 56 is empty and ``W_56 = 0``. The direction stops
+with reason 2 (query end) in cycle ``iota_56(79) + P + 9 = 6789 + 45 = 6834``.
+The left extension repeats it from ``t_d = 6835`` and ends in cycle 13,668.
+Over both directions the seed counts 56 x 2 strips of ``W = 2`` for
+``2 x 56 x 36 x 2 = 8064`` cells, 114 strips, and the result carries 13,669
+cycles.
+
+Release 1.0. Every later strip streams to 2,048 as well, although only its
+first two columns hold live cells. Each strip then starts 2,054 cycles after
+the one before, the stream bound plus one cycle for the parity rule; strip 56
+starts in cycle 115,060, the direction stops in cycle
+``iota_56(2048) + P + 9 = 117108 + 45 = 117153``, and the result carries
+234,307 cycles for the same cells and strips.
 
 With ``P = 35`` the same case shows the parity rule at the first strip start.
 ``tau_0 = 36`` and the stream bound for strip 1 is 2,089, whose offset 2,088 is

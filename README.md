@@ -56,7 +56,8 @@ timing. Its record is runs/016.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from run 016: `make signoff
+Release 1.0 is commit e15d208, which records run 016 of the design at commit
+9da61d5. Its figures come from run 016: `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9da61d5, with
 an empty build folder and its own kit copy, beside the project folder so that
 the lock check compared the locked limits (it passed). From the kit copy to
@@ -80,9 +81,9 @@ times the global-route estimate (`scripts/slew_estimates.tcl` and
 against +18.4 ps in run 015, and hold at FF +1.0 ps (run 015: +1.7 ps); the
 worst setup path, from a PE to the X-drop unit, was not traced to the change.
 
-The commits after 9da61d5 up to the tag change only the README, the
-documents under doc/ and the run records (`git diff --stat 9da61d5 v1.0`),
-so the tag builds the design and layout of run 016. What stays open is in
+The commits after 9da61d5 up to e15d208 change only the README, the
+documents under doc/ and the run records (`git diff --stat 9da61d5 e15d208`),
+so commit e15d208 builds the design and layout of run 016. What stays open is in
 section Open items; none of it is a sign-off miss.
 
 `make -j6 handoff THREADS=1` then ran in the same clone on run 016's
@@ -91,7 +92,7 @@ database (3 minutes): the project's SDC and the hand-off SDC gave the same
 manifest that carries `SIGNOFF PASS xde`, commit 9da61d5, and the work
 tree's one change, runs/signoff.csv as the run wrote it (integration notes,
 section Hand-off views). The views are not committed; `make signoff` and
-then `make handoff` rebuild them from the tag.
+then `make handoff` rebuild them from commit e15d208.
 
 ## Building and testing
 
