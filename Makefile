@@ -109,10 +109,15 @@ include flow/handoff.mk
 # scan shift and four-state simulations
 include flow/checks.mk
 
-# Sign-off from a clean checkout: the kit through the views, the project's own checks, then
-# the sign-off run last, since a failing verdict stops make. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv. The placement targets are held on
-# the placed database and the scan shift runs on the final one, with the chains that views traced.
+# release 1.1: the R24 fix as an ECO on the routed database
+include eco/eco.mk
+
+# Sign-off from a clean checkout: the kit through release 1.0's views, the project's own checks,
+# the ECO of release 1.1 and the same checks on it, then the sign-off run of each configuration.
+# Both runs go ahead whatever the first gives, and a failing verdict of either then stops make.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The placement targets are
+# held on the placed database and the scan shift runs on the final one, with the chains that
+# views traced.
 .PHONY: signoff
 signoff:
 	$(MAKE) kit
@@ -121,19 +126,28 @@ signoff:
 	$(MAKE) check-scan check-scan-selftest SCAN_ODB=$(BUILD_DIR)/final.odb \
 		SCAN_CHAINS=$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
 	$(MAKE) check-fourstate check-fourstate-selftest
-	signoff run signoff/xde.toml --out build/signoff/xde -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-views eco-finish
+	$(MAKE) eco-checks
+	status=0; \
+	signoff run signoff/xde.toml --out build/signoff/xde -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/xde_eco.toml --out build/signoff/xde-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
-# CI: the function checks and the flow through global placement, side by side
+# CI: the function checks of both releases and the flow through global placement, side by side
 SIGNOFF_THREADS ?= 4
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-eco ci-flow
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-eco ci-flow
 
 ci-function:
 	python3 -m pytest -q model/tests
 	signoff run signoff/xde.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_THREADS)
 	$(MAKE) check-fourstate
+
+ci-eco: $(ECO_STAMP)
+	cd $(ECO_SRC) && python3 -m pytest -q model/tests
+	signoff run signoff/xde_eco.toml --only lock,design,bench --out build/signoff-eco-function -j $(SIGNOFF_THREADS)
 
 ci-flow: check-kit-selftest handoff-selftest
 	$(MAKE) check-flow

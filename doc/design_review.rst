@@ -14,7 +14,11 @@ tests show that the model and the RTL follow it. For R22 the interface already
 had the block's side, and the integration notes now give the dispatcher's.
 R23 came from the directed tests for R19 to R22. Its fix changed the
 specification's band end, the model and the RTL, and every expected cycle
-count with them. R24 came from the fix of R23 and is open.
+count with them. R24 came from the fix of R23. Its fix is release 1.1, an ECO
+on release 1.0's database, and it got the same review: a reviewer who had no
+part in it got the specification and the change and worked cases through the
+model and the RTL. R25 to R28 are that review's findings. None showed a wrong
+result or a lost live cell.
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +269,57 @@ count with them. R24 came from the fix of R23 and is open.
        specification's example at 36 PEs the seed takes 234,307 cycles,
        against 12,265 with the fixed end of R23's old rule.
      - minor
-     - Open. PE 0 can also take the previous bottom row's last live column
-       plus one as its tail column once the band tracker has seen the whole
-       row, since a late flag only lengthens a stream. Not built; the
-       workload (bands near 512, far from column 2,048) is not affected.
-     - Directed seed ``band_at_column_2048`` shows the cost (left direction
-       about 190,000 cycles, equal on RTL and model). No test holds a bound
-       on it.
+     - Release 1.1: after such a stream, PE 0 takes ``hi + 1`` of the previous
+       bottom row as its tail column once the band tracker has seen the whole
+       row, found by the strip parity that the row carried through the chain.
+       The specification's example now takes 13,669 cycles. Release 1.0 keeps
+       the old rule.
+     - Bench run ``+cases=r24`` of the patched testbench: the example at 24
+       PEs (14,413 cycles, 353,391 under release 1.0; the bench prints it as
+       ``FIGURE r24_cycles``, a goal of the ECO's sign-off configuration), a
+       seed with the workload's scoring that reaches 2,048 in its first nine
+       strips (40,032 cycles, 66,560 under 1.0), and one that starts a strip
+       near column 2,009 before the fill. Model tests in ``test_tail_fill.py``
+       compare the fill with a run without it and with the whole matrix.
+       Closed; the sign-off record is run 017.
+   * - R25
+     - Review of the R24 fix. The model tests still held release 1.0's
+       counts for the flat-gap seed (3 of 89 failed).
+     - minor
+     - The three tests take release 1.1's counts with their hand derivation
+       (13,821 at 32 PEs, 13,669 at 36, 13,769 at 35).
+     - ``pytest model/tests`` on the patched copy: 103 passed.
+   * - R26
+     - Review of the R24 fix. The specification's argument said that the
+       band tracker always finishes after the next strip starts; in the
+       regression seed ``band_at_column_2048`` at 24 PEs strip 8 starts in
+       cycle 9,773, after ``rho_7 = 9758``. It also named the wrong reasons
+       for the left extension and the parity tag.
+     - minor
+     - The specification splits the case in two (such a strip takes the flag
+       in every column and streams to 2,048 anyway) and gives the reasons
+       that hold: strip 0 reads row 0, and the tracker left strip ``s-2``'s
+       row before strip ``s-1`` launched.
+     - Regression seed ``band_at_column_2048``, which has 79 such strips in
+       its right direction, equal on the patched RTL and model (bench).
+       Pass. No model test singles the case out.
+   * - R27
+     - Review of the R24 fix. No port-level test can show the parity compare
+       or the drop of the wait at a direction start working: a fill from the
+       wrong row needs a previous stream of at most ``P + 4`` columns, and
+       then every column of the strip lies past 2,044 - P, so the strip
+       streams to 2,048 whatever PE 0's flag is. The same holds for
+       ``above_known`` stuck at 1, a mutant that survives.
+     - note
+     - None in the RTL. The argument is in the specification (section Cycle
+       timing) and the trace in the testbench description.
+     - Listed: the mutant survives in the patched RTL's mutant run, as in
+       release 1.0's.
+   * - R28
+     - Review of the R24 fix. The model's cross-check, a plain cell-by-cell
+       simulation, still followed release 1.0, and its random cases never
+       reached the fill, so only the model itself held the new rule.
+     - minor
+     - The plain simulation follows release 1.1, with a case for the
+       specification's example.
+     - ``test_crosscheck.py`` on the patched copy. Pass.

@@ -347,8 +347,11 @@ Commit meetings and Resets of its description):
 Every check of the three meeting runs and of the reset monitors' release edges
 fails on its planted fault (section Planted faults of the testbench
 description). All eleven runs passed on the RTL and, in gate-level simulation,
-on the synthesised and the final netlists, in run 016, the release run (the
-README's section Release 1.0).
+on the synthesised and the final netlists, in run 016, the release run of 1.0
+(the README's section Release 1.0). Release 1.1's testbench adds a twelfth
+run, ``+cases=r24``; every result field and port behaviour above is the same in
+both releases, and only the extension cycles of a seed whose stream reaches
+column 2,048 early differ.
 
 Not run: no rule is proved formally; both clocks are simulated in phase, so
 the 25 ps of skew that the chip may leave between them is covered only by

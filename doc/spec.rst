@@ -167,12 +167,20 @@ argument as before. A column issued before ``rho_{s-1} + 1`` sees the flag
 false, which declares nothing dead: it can only lengthen the stream. The
 cases:
 
-- The band tracker finishes after PE 0 starts (always so when the previous
-  stream ended at 2,048, since ``rho_{s-1}`` lies ``P + 6`` cycles after its
-  last issue and the strip starts at least 4 after it): the early columns
-  compute as in release 1.0 and the flag appears from the first column issued
-  after ``rho_{s-1}``. The flag of a row is monotone in ``c`` in both parts, so
-  the tail rule sees a flag that rises once and stays.
+- The band tracker finishes after the strip starts. This is the usual case,
+  since ``rho_{s-1}`` lies ``P + 6`` cycles after the previous strip's last
+  issue and the stream rule puts the strip's start only 5 cycles after it. The
+  early columns compute as in release 1.0 and the flag appears from the first
+  column issued after ``rho_{s-1}``. The flag of a row is monotone in ``c`` in
+  both parts, so the tail rule sees a flag that rises once and stays.
+- The band tracker finishes before the strip starts. The query-row rule or the
+  band start rule can hold the start back past ``rho_{s-1}`` when the previous
+  stream was short (``n_{s-1} <= P - 6``, a band that starts within ``P`` of
+  column 2,048). Every column then takes the exact flag. Such a strip streams
+  to 2,048 anyway, since ``e_s >= hi_{s-1} + 1 > b_{s-1} >= 2055 - P``. In the
+  regression seed ``band_at_column_2048`` at 24 PEs, strip 7 streams columns
+  2,045 to 2,048 from cycle 9,725, so ``rho_7 = 9758``, and strip 8 starts in
+  cycle 9,773 by the query-row rule.
 - The bottom row's only live cell is column 0 (``lb = hi = 0``): the flag is
   true from column 1. Column 0 is streamed (``b_s = 0``), so the vertical gap
   from the origin goes on into the strip's rows as before.
@@ -183,10 +191,12 @@ cases:
   dead and pass the flag on, as before. The last strip has no successor, so
   its own bottom row (empty in this case) gives no flag; the strip before it
   has a bottom row of real cells, and the rule treats it like any other.
-- Left extensions: the rules are those of the right extension, and the
-  sequencer drops a pending wait at each direction start, so the right
-  extension's last strip never gives the left one a flag. Strip 0 of either
-  direction takes its flag from row 0.
+- Left extensions: the rules are those of the right extension. Strip 0 of
+  either direction takes its flag from row 0, and its own stream end loads the
+  tail column for strip 1, so nothing of the right extension's last strip
+  reaches the left one. The wait is filled before the direction ends in any
+  case (``rho = E - 3``), and the sequencer also drops it at each direction
+  start.
 - An empty previous bottom row ends the direction (stop reason 1), so no
   strip follows it.
 
@@ -252,9 +262,10 @@ tracker shows a whole row (``band_done``) of the noted parity is
 ``rho_{s-1}``; at its end the sequencer loads ``lb + W`` of that row, which is
 ``hi_{s-1} + 1``, as the tail column, and the columns issued from the next
 cycle on compare with it. The row of the same parity two strips back cannot be
-mistaken for it: strip ``s`` launches only once strip ``s-1``'s band start has
-been seen, so the tracker follows strip ``s-1``'s row before strip ``s`` even
-starts. The next stream end replaces the wait, and a direction start drops it.
+mistaken for it. The wait for strip ``s-1`` starts at its stream end, and strip
+``s-1`` launched only once strip ``s-2``'s band start had been seen, so by then
+the tracker had left strip ``s-2``'s row for good. The next stream end replaces
+the wait, and a direction start drops it.
 
 Strip starts
 ~~~~~~~~~~~~
@@ -534,7 +545,8 @@ the cell from the PE's registered live bit and the flag of the PE above, so
 the prune loop carries no extra logic. PE 0 takes the flag of the row above
 from the sequencer, which registers it with each column: the dead bit of the
 row-0 generator in strip 0, and a compare of the column with ``e_{s-1}`` in
-later strips.
+later strips (in release 1.1, with ``hi_{s-1} + 1`` after a stream that ended
+at 2,048 without the flag, once the tracker has seen that row).
 
 Prune loop
 ~~~~~~~~~~
@@ -758,18 +770,20 @@ What was run
 ------------
 
 The rules of sections Scoring to End of a direction and section Cycle timing
-are those of the cycle-exact reference model. Its 89 tests (pytest, in CI)
-check the worked examples and other small cases worked by hand, the model
-against a plain cell-by-cell simulation of the same rules, the band end
+are those of the cycle-exact reference model. Release 1.0's model has 89
+tests and release 1.1's, in the ECO's patched copy, 103 (pytest, both in CI).
+They check the worked examples and other small cases worked by hand, the
+model against a plain cell-by-cell simulation of the same rules, the band end
 against a matrix computed in full at 24 to 40 PEs (finding R23 of the design
-review record), the strip-time budget and the timing rules' margins. The RTL
-is compared with the model, result for result and cycle count for cycle
-count, by the testbench on the regression, directed and workload seeds, at
-24 PEs only; other PE counts were run in the model alone. The throughput and
-band figures are from the workload run, and the figures of section Floorplan
-and clocking from run 016, the signed-off release run (the README's section
-Release 1.0).
+review record), the strip-time budget and the timing rules' margins, and in
+release 1.1 the R24 fill against a run without it and against the whole
+matrix. The RTL is compared with the model, result for result and cycle count
+for cycle count, by the testbench on the regression, directed and workload
+seeds, and in release 1.1 on the R24 seeds, at 24 PEs only; other PE counts
+were run in the model alone. The throughput and band figures are from the
+workload run, which release 1.1 does not change. The figures of section
+Floorplan and clocking are from run 016, the signed-off release run of 1.0
+(the README's section Release 1.0); release 1.1 changes no port, no pin and
+no clock structure.
 
-Not run: the RTL at any PE count other than 24; the directions' cost when a
-stream reaches column 2,048 early (finding R24) has a directed seed but no
-bound.
+Not run: the RTL at any PE count other than 24.

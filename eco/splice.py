@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Put the routed changed nets of the ECO's routing session into the placed ECO DEF."""
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--placed", required=True, help="DEF of the ECO database, changed nets unrouted")
+parser.add_argument("--routed", required=True, help="DEF of the routing session")
+parser.add_argument("--nets", required=True, help="the changed nets, one a line")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+
+def nets_section(text, path):
+    match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS\n", text, re.S | re.M)
+    if not match:
+        sys.exit(f"{path}: no NETS section")
+    entries = {}
+    for entry in re.split(r"^(?=\s*- )", match.group(2), flags=re.M):
+        if not entry.strip():
+            continue
+        name = entry.split()[1]
+        if name in entries:
+            sys.exit(f"{path}: net {name} twice")
+        entries[name] = entry
+    if len(entries) != int(match.group(1)):
+        sys.exit(f"{path}: NETS announces {match.group(1)} nets and holds {len(entries)}")
+    return match, entries
+
+
+with open(args.placed) as stream:
+    placed = stream.read()
+with open(args.routed) as stream:
+    routed = stream.read()
+with open(args.nets) as stream:
+    changed = [line.strip() for line in stream if line.strip()]
+
+placed_match, placed_nets = nets_section(placed, args.placed)
+_, routed_nets = nets_section(routed, args.routed)
+
+
+# DEF names carry escapes that the database's names do not
+def def_name(name):
+    return re.sub(r"([\[\]/])", r"\\\1", name) if name not in placed_nets else name
+
+
+spliced = 0
+for name in changed:
+    key = name if name in placed_nets else def_name(name)
+    if key not in placed_nets or key not in routed_nets:
+        sys.exit(f"changed net {name} is missing from {args.placed if key not in placed_nets else args.routed}")
+    if "ROUTED" in placed_nets[key]:
+        sys.exit(f"changed net {name} is routed in {args.placed} already")
+    if "ROUTED" not in routed_nets[key] and routed_nets[key].count("(") >= 2:
+        sys.exit(f"changed net {name} has no routing in {args.routed}")
+    placed_nets[key] = routed_nets[key]
+    spliced += 1
+
+body = "".join(placed_nets.values())
+text = placed[:placed_match.start(2)] + body + placed[placed_match.end(2):]
+with open(args.out, "w") as stream:
+    stream.write(text)
+print(f"splice: {spliced} routed nets put into {args.out}")
