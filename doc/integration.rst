@@ -231,6 +231,14 @@ to 340 ps (a one-off trial on the database of the run 013 record). The files
 are meant for timing the block's netlist with its SPEF. The chip times the
 block by its Liberty views.
 
+Every figure and view in these notes is release 1.0's. Release 1.1 (the R24
+fix, an ECO on release 1.0's database) changes no port, pin, pin order,
+outline, supply or clock port, and no result field; only the extension
+cycles of seeds whose stream reaches column 2,048 early are shorter. Its
+views come from ``make eco-handoff``, into ``build/eco/handoff``, with the
+sign-off report of ``signoff/xde_eco.toml``. That has not been run yet, so
+there is no release 1.1 hand-off.
+
 ``make handoff`` was last run on the database of run 016, the release run of
 1.0, in the clone that made it (commit 9da61d5): it passed the comparison
 (36 worst slacks equal) and collected the 13 files above, with a manifest

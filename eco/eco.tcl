@@ -395,7 +395,48 @@ estimate_parasitics -placement
 file delete $reports/eco_timing.rpt
 corner_slacks $reports/eco_timing.rpt
 repair_design -slew_margin 35 -cap_margin 10
-repair_timing -hold -hold_margin 10
+
+# Hold on the ECO's own endpoints. repair_timing -hold works on every endpoint of the block and
+# stops at the first held net it would buffer (RSZ-3009), so each endpoint under the margin gets
+# BUFx2 ahead of its pin instead, one at a time, until it meets the margin.
+set hold_margin 10
+set hold_buffer [get_lib_cells */BUFx2_ASAP7_75t_L]
+set endpoints {}
+foreach root $eco_roots {
+    lassign $root kind register
+    if {$kind eq "D"} {
+        lappend endpoints "[[register_inst $register] getName]/D"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm ENA] getNet] ne "NULL"
+        && [string match eco_r24_net_* [[[$inst findITerm ENA] getNet] getName]]} {
+        lappend endpoints "[$inst getName]/ENA"
+    }
+}
+proc hold_slack {pin} {
+    set worst 1e9
+    foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set hold_buffers 0
+foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    for {set count 0} {$count < 8} {incr count} {
+        set slack [hold_slack $pin]
+        if {$slack >= $hold_margin} break
+        lassign [[$block findITerm $endpoint] getAvgXY] ok x y
+        set um_x [expr {$x / double($dbu)}]
+        set um_y [expr {$y / double($dbu)}]
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list $um_x $um_y] \
+            -buffer_name eco_r24_hold_$hold_buffers -net_name eco_r24_hold_net_$hold_buffers
+        incr hold_buffers
+        estimate_parasitics -placement
+    }
+    puts [format "eco: hold at %s %.1f ps after %d buffers" $endpoint [hold_slack $pin] $count]
+}
 set repair_insts {}
 foreach inst [$block getInsts] {
     if {![dict exists $before $inst]} {

@@ -62,3 +62,11 @@ sources.VSS = [["M9", 190.160, 37.500], ["M9", 190.160, 87.500], ["M9", 190.160,
 figure = "bench_r24_cycles"
 min = 14413
 max = 14413
+
+# Cells added and removed by the ECO: at most twice the 196 cells of the changed registers'
+# cones in the patched synthesis (192 gates, 62 of them buffers, and 4 new registers), as
+# eco/cones.py reports them.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed"
+max = 392

@@ -8,6 +8,9 @@ score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
 memories. Release 1.0 is signed off: the release `make signoff` from an
 empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`.
+Release 1.1 fixes finding R24 of the design review record as a functional
+ECO on release 1.0's database. Its function checks pass; its layout has not
+been built or signed off yet (section Release 1.1).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -94,6 +97,46 @@ tree's one change, runs/signoff.csv as the run wrote it (integration notes,
 section Hand-off views). The views are not committed; `make signoff` and
 then `make handoff` rebuild them from commit e15d208.
 
+## Release 1.1
+
+Release 1.1 changes one rule. After a strip's stream reaches column 2,048
+before its last PE's tail flag is seen, the next strip's PE 0 takes the
+column after the previous bottom row's last live one as its tail column, once
+the band tracker has seen that row (specification, section Strips and bands).
+Release 1.0 streamed every later strip of the direction to 2,048 instead. No
+result changes, only the extension cycles of such seeds: the specification's
+R24 example takes 13,669 cycles at 36 PEs (release 1.0: 234,307) and 14,413
+at 24 PEs (353,391). Nothing changes at the ports.
+
+The fix is an ECO, so release 1.0's RTL, constraints, flow and sign-off
+configuration stay as they are, and make still builds release 1.0. The RTL,
+model, testbench and case change is `eco/r24.patch`, which make applies to a
+copy in `build/eco/src`. The ECO stage synthesises the patched RTL with the
+frozen settings, takes the fan-in cones of the changed registers (130 cells
+and 4 new registers, against 196 cells in the patched synthesis), puts them
+into release 1.0's final database among locked cells, sweeps the gates that
+no longer drive anything, repairs slew and hold on the nets it touched,
+routes those nets alone with every other wire held, and finishes and writes
+the views with the release's own scripts. `signoff/xde_eco.toml` signs it
+off with the locked limits, a `[frozen]` table that starts from release
+1.0's final database, and its own goal: the R24 seed's cycle count in the
+testbench equal to the patched model's.
+
+What was run, at commit 6f522f8 and later (runs/017): the patched model's
+103 tests, and `signoff run signoff/xde_eco.toml --only
+lock,design,bench,coverage,mutants`, which passed (12 runs, 100% lines and
+98.99% branches, mutants 30 of 30 and 16 of 20 control, `bench_r24_cycles`
+14,413). The cone insertion ran on a placed database of release 1.0 and the
+routing step on the platform's sample design, as trials of the scripts.
+
+Not run: the ECO on release 1.0's final database and the sign-off run of
+`signoff/xde_eco.toml`, so there is no release 1.1 layout, hand-off or
+targets table yet. A rebuild of release 1.0 on this machine no longer
+repeats run 016: repair at global route inserts 102 hold buffers in shift
+mode against run 016's 95, and detailed routing then starts from 16,873
+violations against 16,628 and had not finished when the session ended
+(runs/017).
+
 ## Building and testing
 
 The test command is
@@ -101,7 +144,8 @@ The test command is
     make ci
 
 which runs the model's tests, the sign-off function checks (lock, design,
-bench, coverage and mutants), the flow through global placement with its
+bench, coverage and mutants), release 1.1's patched model tests with the
+lock, design and bench checks of its configuration, the flow through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
 database, the floorplan, pin table, scan and SLVT target check, the
 four-state RTL simulation (Icarus) and the scan shift simulation through all
@@ -118,11 +162,15 @@ that the sign-off configuration uses. `make cts`, `make route`, `make eco`,
 views, and `make hold-classes` counts the clock stage's hold buffers by
 endpoint class. `make handoff` collects the views for chip integration in
 `build/xde/handoff` with a manifest (integration notes, section Hand-off
-views). `make signoff` rebuilds all of it from a clean checkout, runs the
-project's own checks with their self-tests on the placed and final
-databases, and ends with the full `signoff run`; with
-`SIGNOFF_FLAGS=--record` that run also writes `runs/signoff.csv`. It runs
-outside CI.
+views). `make eco-src`, `make eco-synth`, `make eco-place`, `make
+eco-route`, `make eco-finish` and `make eco-views` build release 1.1 in
+`build/eco` from release 1.0's final database, `make eco-checks` runs the
+project's own checks on it, and `make eco-handoff` collects its views.
+`make signoff` rebuilds all of it from a clean checkout, both releases, runs
+the project's own checks with their self-tests on the placed and final
+databases of each, and ends with the full `signoff run` of each
+configuration; with `SIGNOFF_FLAGS=--record` those runs also write
+`runs/signoff.csv`. It runs outside CI.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
@@ -143,17 +191,21 @@ installation; the hand-off SDC names them and sources nothing.
 | `tb/` | top-level testbench, memory model |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/`, `scripts/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, views, checks |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | release 1.1: the source patch and the ECO scripts |
+| `signoff/` | sign-off configurations of both releases and locked limits |
 | `runs/` | the runs table and records |
 
 ## Open items
 
 Open, each with its figure and cause:
 
-- Finding R24 of the design review record: once a stream reaches column
-  2,048 before the tail flag is seen, every later strip of the direction
-  streams to 2,048. No result changes, but such seeds run far longer; the
-  workload is not affected.
+- Finding R24 of the design review record is fixed in release 1.1's RTL
+  and model, but release 1.1 has no layout and no sign-off run yet (section
+  Release 1.1). Release 1.0 keeps the old rule.
+- Release 1.0 does not rebuild exactly on this machine: the shift-mode hold
+  repair at global route differs from run 016's (102 buffers against 95),
+  and detailed routing is slower (section Release 1.1). The cause was not
+  found.
 - Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
   and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
