@@ -120,6 +120,16 @@ recorded). Detailed routing then converges more slowly than run 016's: the
 first pass was at 8,980 violations 60% into its second iteration after
 about 85 minutes of routing, where run 016 had ended that iteration at 2,115.
 
+The second route stage was stopped at 18:26 UTC, 60% into its second
+iteration at 8,980 violations, the same count as the first pass at the same
+point, so that the session could end between runs.
+
+The scripts' own checks, each on a bad input: ``eco/cones.py`` with a
+register list that names no register of the patched netlist stops
+(``u_sequencer\.no_such_register$ matches no register``); ``eco/splice.py``
+stops on a changed net that the placed DEF lacks and on one that is routed
+there already.
+
 What remains
 ------------
 
