@@ -95,6 +95,10 @@ two halves of the physical ECO were tried apart:
   identical to the original's. The router's own check cannot be run on the
   loaded database (DRT-0626, it has no guides), so the DRC of a spliced
   layout rests on the sign-off run's deck, which has not run yet.
+- The held-net conversion at this block's size: on the rebuild's grt.odb,
+  with a made-up two-segment wire per pin on each of the 57,079 signal nets,
+  the loop of ``eco/route.tcl`` turned 442,935 shapes into special wires in
+  10 s at one thread.
 
 Release 1.0 on this machine
 ---------------------------
@@ -120,7 +124,7 @@ recorded). Detailed routing then converges more slowly than run 016's: the
 first pass was at 8,980 violations 60% into its second iteration after
 about 85 minutes of routing, where run 016 had ended that iteration at 2,115.
 
-The second route stage was stopped at 18:26 UTC, 60% into its second
+The second route stage was stopped at 18:18 UTC, 60% into its second
 iteration at 8,980 violations, the same count as the first pass at the same
 point, so that the session could end between runs.
 
