@@ -95,6 +95,15 @@ two halves of the physical ECO were tried apart:
   identical to the original's. The router's own check cannot be run on the
   loaded database (DRT-0626, it has no guides), so the DRC of a spliced
   layout rests on the sign-off run's deck, which has not run yet.
+- The sign-off tool on that trial database (a scratch configuration equal to
+  ``signoff/xde_eco.toml`` but for ``files.odb``, not committed):
+  ``signoff run --only equiv,rtl`` passed. equiv proved all 171 outputs and
+  the next state, clock and reset of all 8,749 registers equal to the patched
+  synthesis (scan held off, as ``[[inserted]]`` says), and rtl matched the
+  patched RTL (4 of 27,832 compare points on 20,000 random cycles, as in
+  release 1.0). So the cones, the moved enable and clock, and the sweep give
+  the patched function; the trial database is not the final one, since it
+  has neither fill nor detailed routing.
 - The held-net conversion at this block's size: on the rebuild's grt.odb,
   with a made-up two-segment wire per pin on each of the 57,079 signal nets,
   the loop of ``eco/route.tcl`` turned 442,935 shapes into special wires in
