@@ -119,8 +119,9 @@ no longer drive anything, repairs slew and hold on the nets it touched,
 routes those nets alone with every other wire held, and finishes and writes
 the views with the release's own scripts. `signoff/xde_eco.toml` signs it
 off with the locked limits, a `[frozen]` table that starts from release
-1.0's final database, and its own goal: the R24 seed's cycle count in the
-testbench equal to the patched model's.
+1.0's final database, and its own goals: the R24 seed's cycle count in the
+testbench equal to the patched model's, and at most 392 cells added and
+removed, twice the 196 of the patched synthesis's cones.
 
 What was run, at commit 6f522f8 and later (runs/017): the patched model's
 103 tests, and `signoff run signoff/xde_eco.toml --only
