@@ -97,7 +97,11 @@ two halves of the physical ECO were tried apart:
   layout rests on the sign-off run's deck, which has not run yet.
 - The sign-off tool on that trial database (a scratch configuration equal to
   ``signoff/xde_eco.toml`` but for ``files.odb``, not committed):
-  ``signoff run --only equiv,rtl`` passed. equiv proved all 171 outputs and
+  ``signoff run --only equiv,rtl`` and then ``--only gatesim,structure``
+  passed. gatesim ran the 12 bench runs on the patched synthesis and on the
+  trial database's netlist (24 of 24, the R24 seeds at the model's cycle
+  counts), and structure found no latch, loop or badly driven net. equiv
+  proved all 171 outputs and
   the next state, clock and reset of all 8,749 registers equal to the patched
   synthesis (scan held off, as ``[[inserted]]`` says), and rtl matched the
   patched RTL (4 of 27,832 compare points on 20,000 random cycles, as in

@@ -129,8 +129,9 @@ lock,design,bench,coverage,mutants`, which passed (12 runs, 100% lines and
 98.99% branches, mutants 30 of 30 and 16 of 20 control, `bench_r24_cycles`
 14,413). As trials of the scripts, the cone insertion ran on release 1.0's
 globally routed database, where the sign-off tool's equiv and rtl checks
-then proved the edited netlist equal to the patched synthesis and RTL, and
-the routing step ran on the platform's sample design.
+then proved the edited netlist equal to the patched synthesis and RTL and
+its gate-level simulation passed all 12 runs, and the routing step ran on
+the platform's sample design.
 
 Not run: the ECO on release 1.0's final database and the sign-off run of
 `signoff/xde_eco.toml`, so there is no release 1.1 layout, hand-off or
