@@ -44,12 +44,12 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/reports/eco_rerou
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco.log eco/eco.tcl
 
 # the changed nets routed with every other wire held, then spliced into the placed DEF
-$(ECO_DIR)/eco_routed_nets.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl $(STAGE_COMMON)
+$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_route.log eco/route.tcl
 
 $(ECO_DIR)/eco_spliced.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_routed_nets.def eco/splice.py
 	python3 eco/splice.py --placed $(ECO_DIR)/eco_placed.def --routed $(ECO_DIR)/eco_routed_nets.def \
-		--nets $(ECO_DIR)/reports/eco_reroute.txt --out $@
+		--nets $(ECO_DIR)/reports/eco_reroute.txt --extra $(ECO_DIR)/reports/eco_reroute_extra.txt --out $@
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_spliced.def eco/load.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_load.log eco/load.tcl

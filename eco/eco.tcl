@@ -458,8 +458,27 @@ foreach object $held_before {
     $object setDoNotTouch 1
 }
 
-# Fill the gaps again
+# Fill the gaps again. The filler placer fills over fillers that are only PLACED (on release
+# 1.0's filled database it put a second full set over the first, 407,345 fillers), and keeps
+# clear of fixed ones. So every filler is fixed first and stays fixed, also for the release's
+# own finishing step, whose fill then finds every row full.
+proc fix_fillers {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[lsearch -exact $::fill_masters [[$inst getMaster] getName]] >= 0} {
+            $inst setPlacementStatus LOCKED
+            incr count
+        }
+    }
+    return $count
+}
+set old_fillers [fix_fillers]
 filler_placement -prefix ECO_FILL_ $fill_masters
+set eco_fillers [expr {[fix_fillers] - $old_fillers}]
+puts "eco: $old_fillers fillers kept, $eco_fillers placed in the gaps"
+if {$eco_fillers > 20 * $removed_fillers + 1000} {
+    error "eco: $eco_fillers new fillers for $removed_fillers removed: the placer filled over the old ones"
+}
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -69,16 +69,69 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 tee -variable grt_log [list global_route -congestion_iterations 100 -verbose]
-tee -variable drt_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 \
-    -drc_report_iter_step 8 -verbose 1]
-set violations [regexp -all -inline -line {^\[INFO DRT-0199\]\s+Number of violations = (\d+)} $drt_log]
-if {![llength $violations]} {
-    error "eco: no violation count in the detailed router's log"
+# A changed net can find its way blocked by a held wire. The held nets that the router's
+# markers name then lose their wires and are routed again with the changed nets, in up to
+# three rounds, and are listed for the splice.
+set extra {}
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+                regsub -all {\\} $name {} name
+                dict set names $name 1
+            }
+        }
+    }
+    close $stream
+    return [dict keys $names]
 }
-set violations [lindex $violations end]
-puts "eco: $violations violations after routing the changed nets"
-if {$violations > 0} {
-    error "eco: $violations violations left, see $reports/eco_route_drc.rpt"
+for {set round 0} {1} {incr round} {
+    file delete $reports/eco_route_drc.rpt
+    tee -variable drt_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 \
+        -drc_report_iter_step 8 -verbose 1]
+    set violations [regexp -all -inline -line {^\[INFO DRT-0199\]\s+Number of violations = (\d+)} $drt_log]
+    if {![llength $violations]} {
+        error "eco: no violation count in the detailed router's log"
+    }
+    set violations [lindex $violations end]
+    puts "eco: round $round, $violations violations after routing the changed nets"
+    if {$violations == 0} {
+        break
+    }
+    set freed 0
+    foreach name [marker_nets $reports/eco_route_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        dict set extra $name 1
+        incr freed
+    }
+    if {$round >= 2 || $freed == 0} {
+        error "eco: $violations violations left after round $round, see $reports/eco_route_drc.rpt"
+    }
+    puts "eco: $freed held nets named by the markers are routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    tee -variable grt_log [list global_route -congestion_iterations 100 -verbose]
 }
+set list [open $reports/eco_reroute_extra.txt w]
+foreach name [dict keys $extra] {
+    puts $list $name
+}
+close $list
+puts "eco: [dict size $extra] held nets routed again"
 write_def $build/eco_routed_nets.def
 puts "eco: wrote $build/eco_routed_nets.def"

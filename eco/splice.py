@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True, help="DEF of the ECO database, changed nets unrouted")
 parser.add_argument("--routed", required=True, help="DEF of the routing session")
 parser.add_argument("--nets", required=True, help="the changed nets, one a line")
+parser.add_argument("--extra", help="held nets that the routing session routed again, one a line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -37,6 +38,11 @@ with open(args.routed) as stream:
 with open(args.nets) as stream:
     changed = [line.strip() for line in stream if line.strip()]
 
+extra = []
+if args.extra:
+    with open(args.extra) as stream:
+        extra = [line.strip() for line in stream if line.strip()]
+
 placed_match, placed_nets = nets_section(placed, args.placed)
 _, routed_nets = nets_section(routed, args.routed)
 
@@ -47,11 +53,11 @@ def def_name(name):
 
 
 spliced = 0
-for name in changed:
+for name in changed + extra:
     key = name if name in placed_nets else def_name(name)
     if key not in placed_nets or key not in routed_nets:
         sys.exit(f"changed net {name} is missing from {args.placed if key not in placed_nets else args.routed}")
-    if "ROUTED" in placed_nets[key]:
+    if name in changed and "ROUTED" in placed_nets[key]:
         sys.exit(f"changed net {name} is routed in {args.placed} already")
     if "ROUTED" not in routed_nets[key] and routed_nets[key].count("(") >= 2:
         sys.exit(f"changed net {name} has no routing in {args.routed}")
