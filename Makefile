@@ -117,8 +117,12 @@ include eco/eco.mk
 # Both runs go ahead whatever the first gives, and a failing verdict of either then stops make.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The placement targets are
 # held on the placed database and the scan shift runs on the final one, with the chains that
-# views traced.
-.PHONY: signoff
+# views traced. Release 1.0's sign-off run goes side by side with the ECO's build, which reads
+# none of its results, on SIGNOFF_SIDE_THREADS jobs beside the ECO's THREADS; the ECO's run
+# follows. Only one run at a time writes runs/signoff.csv.
+SIGNOFF_SIDE_THREADS ?= 6
+SIGNOFF_STATUS := build/signoff/xde.status
+.PHONY: signoff signoff-release eco-build
 signoff:
 	$(MAKE) kit
 	$(MAKE) views finish
@@ -126,12 +130,21 @@ signoff:
 	$(MAKE) check-scan check-scan-selftest SCAN_ODB=$(BUILD_DIR)/final.odb \
 		SCAN_CHAINS=$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
 	$(MAKE) check-fourstate check-fourstate-selftest
-	$(MAKE) eco-views eco-finish
-	$(MAKE) eco-checks
-	status=0; \
-	signoff run signoff/xde.toml --out build/signoff/xde -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -j2 signoff-release eco-build
+	status=$$(cat $(SIGNOFF_STATUS)); \
 	signoff run signoff/xde_eco.toml --out build/signoff/xde-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# release 1.0's run; its verdict is kept for the end, so that the ECO's run goes ahead anyway
+signoff-release:
+	mkdir -p $(dir $(SIGNOFF_STATUS))
+	rm -f $(SIGNOFF_STATUS)
+	if signoff run signoff/xde.toml --out build/signoff/xde -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS); \
+	then echo 0 > $(SIGNOFF_STATUS); else echo 1 > $(SIGNOFF_STATUS); fi
+
+eco-build:
+	$(MAKE) eco-views eco-finish
+	$(MAKE) eco-checks
 
 # CI: the function checks of both releases and the flow through global placement, side by side
 SIGNOFF_THREADS ?= 4

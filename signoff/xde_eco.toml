@@ -14,6 +14,21 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/xde/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# What the patch removes and adds, as the check names it (eco/eco.tcl writes the list to
+# reports/eco_cells.txt): the 19 gates of the old next-state logic of above_known and
+# above_from, which drive nothing once the new cones are in; the four registers that the patch
+# adds, each on the clock leaf of its nearest register in the patched netlist; and ending_last,
+# which leaves the above_from clock gate, since the patch gives that gate a new enable and
+# ending_last does not share it (eco/cones.py).
+except = [
+    "_47892_", "_47893_", "_47894_", "_47895_", "_47896_", "_47897_", "_47899_", "_47900_",
+    "_47901_", "_47902_", "_47903_", "_47904_", "_47906_", "_47907_", "_47908_", "_47909_",
+    "_47910_", "_88858_", "_88861_",
+    "u_sequencer.above_wait$_SDFFCE_PP0P_", "u_sequencer.wait_strip$_DFFE_PP_",
+    "u_xdrop.band_strip$_DFFE_PP_", "u_xdrop.bottom_strip$_DFF_P_",
+    "u_sequencer.ending_last$_DFF_P_"
+]
+reason = "the patch's cones replace these gates, add these four registers and take ending_last off the above_from clock gate"
 
 [[macro]]
 name = "fakeram_256x64"
