@@ -119,8 +119,11 @@ include eco/eco.mk
 # held on the placed database and the scan shift runs on the final one, with the chains that
 # views traced. Release 1.0's sign-off run goes side by side with the ECO's build, which reads
 # none of its results, on SIGNOFF_SIDE_THREADS jobs beside the ECO's THREADS; the ECO's run
-# follows. Only one run at a time writes runs/signoff.csv.
+# follows. Only one run at a time writes runs/signoff.csv. ECO_SIGNOFF_FLAGS, which defaults to
+# SIGNOFF_FLAGS, serves the ECO's run alone: with --record there, release 1.0's run is compared
+# with its recorded figures while the ECO's run writes its own.
 SIGNOFF_SIDE_THREADS ?= 6
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_STATUS := build/signoff/xde.status
 .PHONY: signoff signoff-release eco-build
 signoff:
@@ -132,7 +135,7 @@ signoff:
 	$(MAKE) check-fourstate check-fourstate-selftest
 	$(MAKE) -j2 signoff-release eco-build
 	status=$$(cat $(SIGNOFF_STATUS)); \
-	signoff run signoff/xde_eco.toml --out build/signoff/xde-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/xde_eco.toml --out build/signoff/xde-eco -j $(THREADS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # release 1.0's run; its verdict is kept for the end, so that the ECO's run goes ahead anyway
