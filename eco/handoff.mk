@@ -18,6 +18,8 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 export KIT_DIR FLOW_HOME BUILD_DIR DESIGN_TOP SDC_FILE
 export TMPDIR := /tmp
+# the manifest names the ECO's patch
+export HANDOFF_ECO := eco/r24.patch
 
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR := $(BUILD_DIR)/views

@@ -5,6 +5,7 @@ import argparse
 import datetime
 import hashlib
 import json
+import os
 import re
 import subprocess
 import sys
@@ -126,9 +127,19 @@ def main():
         },
         "files": files,
     }
+    # A release made by an ECO names its patch: eco/handoff.mk sets HANDOFF_ECO.
+    eco = os.environ.get("HANDOFF_ECO")
+    if eco:
+        patch = Path(eco)
+        if not patch.is_file():
+            print(f"handoff: no ECO patch {patch}", file=sys.stderr)
+            sys.exit(1)
+        manifest["eco"] = {"patch": str(patch), "sha256": sha256(patch), "start": "release 1.0's final database",
+                           "figures": {key: value for key, value in report["figures"].items()
+                                       if key.startswith(("cells_", "nets_"))}}
     (args.folder / "MANIFEST.json").write_text(json.dumps(manifest, indent=1) + "\n")
     print(f"handoff: {len(files)} files in {args.folder}, commit {manifest['commit'][:7]}"
-          f"{' (dirty)' if changed else ''}, {manifest['run']['verdict'].split(':')[0]}")
+          f"{' (dirty)' if changed else ''}{', ECO ' + eco if eco else ''}, {manifest['run']['verdict'].split(':')[0]}")
 
 
 if __name__ == "__main__":
