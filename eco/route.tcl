@@ -16,10 +16,47 @@ while {[gets $list name] >= 0} {
 }
 close $list
 
+# The new cells stand where fillers stood, under the release's M2 wires, which then block their
+# pins (release 1.1's first route: 13 shorts on M2 at new cells after 8 iterations, each with a
+# held net). So a net whose wire has an M1 or M2 shape over a new cell is routed again rather
+# than held. The new cells are those that eco/eco.tcl lists as added.
+set new_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set changes [open $reports/eco_cells.txt]
+while {[gets $changes line] >= 0} {
+    lassign $line what name
+    if {$what ne "added"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: added cell $name is not in the placed DEF"
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    dict lappend new_boxes $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $changes
+if {![dict size $new_boxes]} {
+    error "eco: no added cell in $reports/eco_cells.txt"
+}
+proc over_new_cell {x0 y0 x1 y1} {
+    for {set row [expr {$y0 / $::row_height - 1}]} {$row <= $y1 / $::row_height} {incr row} {
+        if {![dict exists $::new_boxes $row]} continue
+        foreach box [dict get $::new_boxes $row] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set low_layers {M1 M2 V1}
+
 # Held nets: wires to special wires, shape by shape
 set held 0
 set shapes 0
 set unrouted {}
+set extra {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -33,34 +70,54 @@ foreach net [$block getNets] {
         }
         continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set boxes {}
+    set blocking 0
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            set box [$shape getBox]
             if {[$shape isVia]} {
                 lassign [$shape getViaXY] x y
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend boxes [list via $via $x $y]
+                set layer [[$via getBottomLayer] getName]
             } else {
-                set box [$shape getBox]
-                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                lappend boxes [list box [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set layer [[$shape getTechLayer] getName]
             }
-            incr shapes
+            if {$layer in $low_layers && [over_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                set blocking 1
+            }
         }
     }
     odb::dbWire_destroy $wire
+    if {$blocking} {
+        dict set extra [$net getName] 1
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $boxes {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item -> via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $item -> layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+        incr shapes
+    }
     $net setSpecial
     incr held
 }
 if {[llength $unrouted]} {
     error "eco: [llength $unrouted] nets have neither wires nor a place in the reroute list: [lrange $unrouted 0 9]"
 }
-puts "eco: $held nets held as special wires ($shapes shapes), [dict size $reroute] to route"
+puts "eco: $held nets held as special wires ($shapes shapes), [dict size $reroute] to route and [dict size $extra] more over new cells"
 
 # Layers and adjustments of the route stage
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -71,8 +128,9 @@ pin_access
 tee -variable grt_log [list global_route -congestion_iterations 100 -verbose]
 # A changed net can find its way blocked by a held wire. The held nets that the router's
 # markers name then lose their wires and are routed again with the changed nets, in up to
-# three rounds, and are listed for the splice.
-set extra {}
+# three rounds, and are listed for the splice. Each round stops after its own number of
+# iterations: the first route of release 1.1 stayed at 13 shorts with held nets from its 7th
+# iteration on.
 proc marker_nets {report} {
     set names {}
     if {![file exists $report]} {
@@ -90,9 +148,11 @@ proc marker_nets {report} {
     close $stream
     return [dict keys $names]
 }
+set round_iterations {12 20 64}
 for {set round 0} {1} {incr round} {
     file delete $reports/eco_route_drc.rpt
-    tee -variable drt_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 \
+    tee -variable drt_log [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+        -droute_end_iter [lindex $round_iterations $round] \
         -drc_report_iter_step 8 -verbose 1]
     set violations [regexp -all -inline -line {^\[INFO DRT-0199\]\s+Number of violations = (\d+)} $drt_log]
     if {![llength $violations]} {
