@@ -408,6 +408,21 @@ foreach root $eco_roots {
         lappend endpoints "[[register_inst $register] getName]/D"
     }
 }
+# A register that changed clock, or a new one, also captures on its other data pins at a new
+# clock arrival: ending_last left the gated above_from clock for the ungated one, 83 ps later at
+# SS, and the scan link into its SI then missed hold by 36.2 ps at SS in release 1.1's first
+# extracted timing, since only its D pin had been checked here.
+foreach flop [concat [dict keys $new_flops] [dict keys $moved_clocks]] {
+    foreach pin_name {D SI} {
+        set iterm [$flop findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set endpoint "[$flop getName]/$pin_name"
+            if {[lsearch -exact $endpoints $endpoint] < 0} {
+                lappend endpoints $endpoint
+            }
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm ENA] getNet] ne "NULL"
         && [string match eco_r24_net_* [[[$inst findITerm ENA] getNet] getName]]} {
