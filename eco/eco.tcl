@@ -400,7 +400,8 @@ repair_design -slew_margin 35 -cap_margin 10
 # stops at the first held net it would buffer (RSZ-3009), so each endpoint under the margin gets
 # BUFx2 ahead of its pin instead, one at a time, until it meets the margin.
 set hold_margin 10
-set hold_buffer [get_lib_cells */BUFx2_ASAP7_75t_L]
+# insert_buffer takes one cell by name; get_lib_cells gives one a corner
+set hold_buffer BUFx2_ASAP7_75t_L
 set endpoints {}
 foreach root $eco_roots {
     lassign $root kind register
