@@ -437,6 +437,12 @@ proc hold_slack {pin} {
     }
     return $worst
 }
+# The nets into these pins may be release 1.0's own (the scan link into SI), held as untouchable
+# above: a hold buffer ahead of the pin changes them, and they are then routed again with the
+# buffer's.
+foreach endpoint $endpoints {
+    [[$block findITerm $endpoint] getNet] setDoNotTouch 0
+}
 set hold_buffers 0
 foreach endpoint $endpoints {
     set pin [get_pins $endpoint]
