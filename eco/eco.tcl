@@ -439,9 +439,12 @@ proc hold_slack {pin} {
 }
 # The nets into these pins may be release 1.0's own (the scan link into SI), held as untouchable
 # above: a hold buffer ahead of the pin changes them, and they are then routed again with the
-# buffer's.
+# buffer's. The buffer goes in only if the pin's own cell is touchable too (RSZ-3017 otherwise);
+# repair_design has run already, so the cell is not resized.
 foreach endpoint $endpoints {
-    [[$block findITerm $endpoint] getNet] setDoNotTouch 0
+    set iterm [$block findITerm $endpoint]
+    [$iterm getNet] setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
 }
 set hold_buffers 0
 foreach endpoint $endpoints {
