@@ -446,12 +446,22 @@ foreach endpoint $endpoints {
     [$iterm getNet] setDoNotTouch 0
     [$iterm getInst] setDoNotTouch 0
 }
+# A pin whose register changed clock gets a wider margin: at ending_last's SI, three buffers
+# gave 14.7 ps on placement estimates, about -13.5 ps before them, where extraction had read
+# -36.2 ps at SS without them, so the estimate there reads some 23 ps high; 40 ps covers that
+# with the usual 10 to spare. Each BUFx2 adds about 9 ps there.
+set moved_margin 40
+set moved_pins {}
+dict for {flop siblings} $moved_clocks {
+    lappend moved_pins "[$flop getName]/SI"
+}
 set hold_buffers 0
 foreach endpoint $endpoints {
     set pin [get_pins $endpoint]
+    set margin [expr {$endpoint in $moved_pins ? $moved_margin : $hold_margin}]
     for {set count 0} {$count < 8} {incr count} {
         set slack [hold_slack $pin]
-        if {$slack >= $hold_margin} break
+        if {$slack >= $margin} break
         lassign [[$block findITerm $endpoint] getAvgXY] ok x y
         set um_x [expr {$x / double($dbu)}]
         set um_y [expr {$y / double($dbu)}]
