@@ -66,7 +66,7 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # integration notes assume. The source lists are written by flow/ir.tcl (make ir) for the
 # 222.53 x 139.05 um die and pasted here; rerun make ir and paste again if the outline moves.
 [power]
-workload = "test=workload,cases_dir=build/eco/src/tests/cases"
+workload = "test=workload,cases_dir=cases"
 macro_mw.fakeram_256x64 = 2.5
 sources.VDD = [["M9", 217.160, 12.500], ["M9", 217.160, 62.500], ["M9", 217.160, 112.500], ["M9", 211.160, 12.500], ["M9", 211.160, 62.500], ["M9", 211.160, 112.500], ["M9", 205.160, 12.500], ["M9", 205.160, 62.500], ["M9", 205.160, 112.500], ["M9", 169.160, 12.500], ["M9", 169.160, 62.500], ["M9", 169.160, 112.500], ["M9", 163.160, 12.500], ["M9", 163.160, 62.500], ["M9", 163.160, 112.500], ["M9", 157.160, 12.500], ["M9", 157.160, 62.500], ["M9", 157.160, 112.500], ["M9", 115.160, 12.500], ["M9", 115.160, 62.500], ["M9", 115.160, 112.500], ["M9", 109.160, 12.500], ["M9", 109.160, 62.500], ["M9", 109.160, 112.500], ["M9", 67.160, 12.500], ["M9", 67.160, 62.500], ["M9", 67.160, 112.500], ["M9", 61.160, 12.500], ["M9", 61.160, 62.500], ["M9", 61.160, 112.500], ["M9", 55.160, 12.500], ["M9", 55.160, 62.500], ["M9", 55.160, 112.500], ["M9", 19.160, 12.500], ["M9", 19.160, 62.500], ["M9", 19.160, 112.500], ["M9", 13.160, 12.500], ["M9", 13.160, 62.500], ["M9", 13.160, 112.500], ["M9", 7.160, 12.500], ["M9", 7.160, 62.500], ["M9", 7.160, 112.500]]
 sources.VSS = [["M9", 190.160, 37.500], ["M9", 190.160, 87.500], ["M9", 190.160, 137.500], ["M9", 184.160, 37.500], ["M9", 184.160, 87.500], ["M9", 184.160, 137.500], ["M9", 142.160, 37.500], ["M9", 142.160, 87.500], ["M9", 142.160, 137.500], ["M9", 136.160, 37.500], ["M9", 136.160, 87.500], ["M9", 136.160, 137.500], ["M9", 130.160, 37.500], ["M9", 130.160, 87.500], ["M9", 130.160, 137.500], ["M9", 94.160, 37.500], ["M9", 94.160, 87.500], ["M9", 94.160, 137.500], ["M9", 88.160, 37.500], ["M9", 88.160, 87.500], ["M9", 88.160, 137.500], ["M9", 82.160, 37.500], ["M9", 82.160, 87.500], ["M9", 82.160, 137.500], ["M9", 40.160, 37.500], ["M9", 40.160, 87.500], ["M9", 40.160, 137.500], ["M9", 34.160, 37.500], ["M9", 34.160, 87.500], ["M9", 34.160, 137.500]]
