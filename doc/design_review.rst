@@ -281,7 +281,8 @@ result or a lost live cell.
        strips (40,032 cycles, 66,560 under 1.0), and one that starts a strip
        near column 2,009 before the fill. Model tests in ``test_tail_fill.py``
        compare the fill with a run without it and with the whole matrix.
-       Closed; the sign-off record is run 017.
+       Closed; the function record is run 017, and the sign-off of the ECO's
+       layout is run 018.
    * - R25
      - Review of the R24 fix. The model tests still held release 1.0's
        counts for the flat-gap seed (3 of 89 failed).

@@ -7,10 +7,11 @@ systolic chain of 24 PEs, prunes with an X-drop rule, and returns the best
 score and end coordinates of each direction on a 128-bit result stream. It is
 one flat block, `xde`, on ASAP7 at 800 MHz with twelve fakeram_256x64
 memories. Release 1.0 is signed off: the release `make signoff` from an
-empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`.
-Release 1.1 fixes finding R24 of the design review record as a functional
-ECO on release 1.0's database. Its function checks pass; its layout has not
-been built or signed off yet (section Release 1.1).
+empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`, and
+run 018 rebuilt it from empty with the same figures. Release 1.1 fixes
+finding R24 of the design review record as a functional ECO on release 1.0's
+database; run 018 built it, and its sign-off run passed every check but
+routing and DRC, on the ECO's new wires (section Release 1.1).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -19,6 +20,9 @@ Routed and filled database of run 016, drawn by `scripts/layout_png.py`
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
 logic).
+Release 1.1's database (run 018) is drawn the same way in
+`doc/layout_eco.png`; 174 of its pixels differ from this one, all in the
+sequencer's and X-drop unit's region.
 
 ## RTL freeze
 
@@ -33,29 +37,34 @@ distance that cut alignments drifting right.
 
 ## Targets and measured results
 
-Every figure comes from run 016, the release `make signoff` from an empty
-build folder in a fresh clone at commit 9da61d5 (`signoff run
+Release 1.0's figures come from run 016, the release `make signoff` from an
+empty build folder in a fresh clone at commit 9da61d5 (`signoff run
 signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
 gate-level simulation and equivalence are on the same GDS and netlist as the
-timing. Its record is runs/016.
+timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
+same figures (`record` passed on all 19). Release 1.1's come from run 018's
+`signoff run signoff/xde_eco.toml --record` at commit 73c73ae on the ECO's
+database, which the ECO's stages made at commit 4808e6a from that rebuild
+(the commit between changes only the ECO's sign-off configuration and a
+picture). Records: runs/016 and runs/018.
 
-| Target | Specification | Measured (run 016) |
-|---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty |
-| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes |
-| Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases |
-| Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) |
-| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair |
-| Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed |
-| Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) |
-| Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) |
-| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins |
-| Slew at other pins | Liberty's limits | 271.3 ps at the worst pin at SS, 253.2 ps at TT, 261.6 ps at FF (limit 320 ps); capacitance at most 17.7 fF against 23.0 |
-| SLVT share | at most 25% of cells | none |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass |
-| Routing layers | signals on M1 to M7 | no wire above M7 (397 um on M7) |
-| Coverage | 90% lines and branches | 100% lines, 98.97% branches |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) |
+| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 018) |
+|---|---|---|---|
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +4.0 ps at SS |
+| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.8 ps at FF, +11.8 ps at TT, +22.8 ps at SS |
+| Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases | the same |
+| Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) | equal on those and the 3 R24 seeds (gatesim, 24 of 24); the R24 example 14,413 cycles (1.0: 353,391) |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair | 56,702 placed: 140 added, 19 removed (goal: at most 392) |
+| Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed | the same, frozen |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) | 57.2% (8,266 um2 of cells) |
+| Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) | 1.33% at 70.1 mW |
+| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins | 43.4 ps |
+| Slew at other pins | Liberty's limits | 271.3 ps at the worst pin at SS, 253.2 ps at TT, 261.6 ps at FF (limit 320 ps); capacitance at most 17.7 fF against 23.0 | within the limits (electrical passes) |
+| SLVT share | at most 25% of cells | none | none |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | **fail** (23 markers in three rules), pass |
+| Routing | signals on M1 to M7, clean | no wire above M7 (397 um on M7), 0 violations | **fail**: 54 router-rule markers on the ECO's wires |
+| Coverage | 90% lines and branches | 100% lines, 98.97% branches | 100% lines, 98.99% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) | 30 of 30, 16 of 20 control, the same four survivors |
 
 ## Release 1.0
 
@@ -89,6 +98,16 @@ documents under doc/ and the run records (`git diff --stat 9da61d5 e15d208`),
 so commit e15d208 builds the design and layout of run 016. What stays open is in
 section Open items; none of it is a sign-off miss.
 
+Run 018 rebuilt release 1.0 from empty at 8 threads, in a fresh clone with
+a clean environment, and gave run 016's counts at every stage (5,139 and 6
+hold buffers at the clock stage, 324 and 95 at global route, 16,628 to 0
+router violations in seven passes) and a layout picture byte-identical to
+run 016's; its `signoff run signoff/xde.toml` printed `SIGNOFF PASS xde: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+`record` passing on all 19 recorded figures. Run 017's rebuild had parted
+from run 016 at the detailed placer's mirroring step (15,955 mirrored cells
+against 15,954), in the session's own shell environment.
+
 `make -j6 handoff THREADS=1` then ran in the same clone on run 016's
 database (3 minutes): the project's SDC and the hand-off SDC gave the same
 36 worst slacks, and it collected the 13 files of the hand-off with a
@@ -109,38 +128,47 @@ R24 example takes 13,669 cycles at 36 PEs (release 1.0: 234,307) and 14,413
 at 24 PEs (353,391). Nothing changes at the ports.
 
 The fix is an ECO, so release 1.0's RTL, constraints, flow and sign-off
-configuration stay as they are, and make still builds release 1.0. The RTL,
-model, testbench and case change is `eco/r24.patch`, which make applies to a
-copy in `build/eco/src`. The ECO stage synthesises the patched RTL with the
-frozen settings, takes the fan-in cones of the changed registers (130 cells
-and 4 new registers, against 196 cells in the patched synthesis), puts them
-into release 1.0's final database among locked cells, sweeps the gates that
-no longer drive anything, repairs slew and hold on the nets it touched,
-routes those nets alone with every other wire held, and finishes and writes
-the views with the release's own scripts. `signoff/xde_eco.toml` signs it
-off with the locked limits, a `[frozen]` table that starts from release
-1.0's final database, and its own goals: the R24 seed's cycle count in the
+configuration stay as they are, and make still builds release 1.0 as run 016
+did (run 018). The RTL, model, testbench and case change is
+`eco/r24.patch`, which make applies to a copy in `build/eco/src`. The ECO
+stage (`eco/eco.tcl`, `eco/route.tcl`, `eco/splice.py`, `eco/load.tcl`)
+synthesises the patched RTL with the frozen settings, takes the fan-in cones
+of the changed registers, puts them into release 1.0's final database with
+every other cell locked, sweeps the gates that no longer drive anything,
+repairs slew and hold on what it touched, routes the changed nets with every
+other wire held, and finishes and writes the views with the release's own
+scripts. `signoff/xde_eco.toml` signs it off with the locked limits, a
+`[frozen]` table that starts from release 1.0's final database (ports, pins,
+pin order, outline, placement and clock tree, with an `except` list of the
+19 removed gates, the 4 new registers and the one register that changed
+clock, each named), and its own goals: the R24 seed's cycle count in the
 testbench equal to the patched model's, and at most 392 cells added and
 removed, twice the 196 of the patched synthesis's cones.
 
-What was run, at commit 6f522f8 and later (runs/017): the patched model's
-103 tests, and `signoff run signoff/xde_eco.toml --only
-lock,design,bench,coverage,mutants`, which passed (12 runs, 100% lines and
-98.99% branches, mutants 30 of 30 and 16 of 20 control, `bench_r24_cycles`
-14,413). As trials of the scripts, the cone insertion ran on release 1.0's
-globally routed database, where the sign-off tool's equiv and rtl checks
-then proved the edited netlist equal to the patched synthesis and RTL and
-its gate-level simulation passed all 12 runs, and the routing step ran on
-the platform's sample design.
+What the ECO changed (run 018; the ECO's stages at commit 4808e6a, its
+sign-off run at 73c73ae): 140 cells added (130 gates and 4 registers of the cones,
+6 hold buffers), 19 removed, none resized or moved; 217 changed nets routed
+and 160 more of release 1.0's routed again because their M1 or M2 wires
+crossed a new cell, every other wire kept shape for shape; nothing at the
+ports, pins, outline or clock buffers. Extracted, setup is +4.0 ps at SS
+(release 1.0: +6.8) and hold +0.8 ps at FF (+1.0). The ECO's stages took 36
+minutes at 8 threads.
 
-Not run: the ECO on release 1.0's final database and the sign-off run of
-`signoff/xde_eco.toml`, so there is no release 1.1 layout, hand-off or
-targets table yet. A rebuild of release 1.0 on this machine no longer
-repeats run 016: repair at global route inserts 102 hold buffers in shift
-mode against run 016's 95, and detailed routing then starts from 16,873
-violations against 16,628 and had not finished when the session ended
-(runs/017).
+`signoff run signoff/xde_eco.toml --record` on that database printed
+`SIGNOFF FAIL xde-eco (not signed off): 27 passed; failed: routing, drc`.
+Everything else passed, the function checks among them (bench with the R24
+goal at 14,413 cycles, gatesim 24 of 24, equiv, rtl, coverage and mutants),
+and frozen (ports, pins, pin order, outline, placement and clock tree, with
+the 24 listed exceptions). The ECO's routing breaks corner spacing and M1
+minimum area next to release 1.0's wires, which its router held as special
+wires and did not weigh against those rules (signoff/pending, run 018).
 
+What stays open in release 1.1, each in section Open items or
+signoff/pending: the DRC markers of the ECO's routing (23, in rules that
+release 1.0 does not break), the four new registers off the scan chains,
+and the project's floorplan check on the ECO's database. There is no
+release 1.1 hand-off yet: `make eco-handoff` was not run, since its layout
+is not signed off.
 ## Building and testing
 
 The test command is
@@ -172,9 +200,15 @@ eco-route`, `make eco-finish` and `make eco-views` build release 1.1 in
 project's own checks on it, and `make eco-handoff` collects its views.
 `make signoff` rebuilds all of it from a clean checkout, both releases, runs
 the project's own checks with their self-tests on the placed and final
-databases of each, and ends with the full `signoff run` of each
-configuration; with `SIGNOFF_FLAGS=--record` those runs also write
-`runs/signoff.csv`. It runs outside CI.
+databases of each, runs release 1.0's `signoff run` beside the ECO's build,
+and ends with the ECO's; with `SIGNOFF_FLAGS=--record` those runs also write
+`runs/signoff.csv`, and `ECO_SIGNOFF_FLAGS=--record` makes only the ECO's
+run write it while release 1.0's is compared with its record. Run it in a
+clean environment (an empty HOME, as CI has): in the session's own shell the
+detailed placer's mirroring step came out one cell different and the build
+parted from run 016 from there (run 018). It runs outside CI; at 8
+threads its stages took about 5 h 20 min in run 018 (3 h 17 min to
+release 1.0's views).
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
@@ -203,13 +237,24 @@ installation; the hand-off SDC names them and sources nothing.
 
 Open, each with its figure and cause:
 
-- Finding R24 of the design review record is fixed in release 1.1's RTL
-  and model, but release 1.1 has no layout and no sign-off run yet (section
-  Release 1.1). Release 1.0 keeps the old rule.
-- Release 1.0 does not rebuild exactly on this machine: the shift-mode hold
-  repair at global route differs from run 016's (102 buffers against 95),
-  and detailed routing is slower (section Release 1.1). The cause was not
-  found.
+- `make signoff` does not run clean to its end: the project's floorplan
+  check, run on release 1.1's final database by `make eco-checks`, fails on
+  three items (run 018), so make stops before the ECO's sign-off run, which
+  run 018 then started by hand. The items:
+  - The four registers that the ECO adds are plain DFFHQNx1, not scan
+    flops, and are on no scan chain: the chains keep release 1.0's 8,745
+    flops of 8,749. Putting them on a chain is a scan ECO of its own (scan
+    flops, and re-stitched chain ends with their hold checked).
+  - The database loaded from the ECO's spliced DEF has no routing-layer
+    setting (the check reads "unset", where release 1.0's has M7); the
+    wires themselves stay on M2 to M7. `eco/load.tcl` should set the route
+    stage's layers again.
+  - The utilization item counts fill on a final database (96.5%); it is a
+    placement-stage item (54% within 3 points), and without fill the final
+    database reads about 57%, as release 1.0's does. `make eco-checks`
+    should not apply it to a final database.
+  The scan shift simulation through all eight chains, the four-state
+  simulation and their self-tests pass on the ECO's database (run 018).
 - Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
   and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
@@ -217,8 +262,9 @@ Open, each with its figure and cause:
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
-- Hold at FF is +1.0 ps in both modes (run 016). The worst path is a scan
-  link between two read registers of the slice memories (QN to SI, under
-  different clock gates), which the functional mode times too. The ECO stage
-  swaps data cells to RVT below 3 ps of extracted hold; it listed this one
-  short path and could swap nothing on it, since it has only the two flops.
+- Hold at FF is +1.0 ps in release 1.0 and +0.8 ps in release 1.1, in both
+  modes. The worst path is a scan link between two read registers of the
+  slice memories (QN to SI, under different clock gates), which the
+  functional mode times too. The ECO stage swaps data cells to RVT below 3
+  ps of extracted hold; it listed this one short path and could swap nothing
+  on it, since it has only the two flops.
