@@ -146,10 +146,11 @@ testbench equal to the patched model's, and at most 392 cells added and
 removed, twice the 196 of the patched synthesis's cones.
 
 What the ECO changed (run 018; the ECO's stages at commit 4808e6a, its
-sign-off run at 73c73ae): 140 cells added (130 gates and 4 registers of the cones,
-6 hold buffers), 19 removed, none resized or moved; 217 changed nets routed
+sign-off run at 73c73ae): 140 cells added (130 gates and 4 registers of
+the cones, 6 hold buffers), 19 removed, none resized or moved; 217 changed nets routed
 and 160 more of release 1.0's routed again because their M1 or M2 wires
-crossed a new cell, every other wire kept shape for shape; nothing at the
+crossed a new cell, every other net copied unchanged from release 1.0's
+DEF; nothing at the
 ports, pins, outline or clock buffers. Extracted, setup is +4.0 ps at SS
 (release 1.0: +6.8) and hold +0.8 ps at FF (+1.0). The ECO's stages took 36
 minutes at 8 threads.
@@ -161,14 +162,16 @@ goal at 14,413 cycles, gatesim 24 of 24, equiv, rtl, coverage and mutants),
 and frozen (ports, pins, pin order, outline, placement and clock tree, with
 the 24 listed exceptions). The ECO's routing breaks corner spacing and M1
 minimum area next to release 1.0's wires, which its router held as special
-wires and did not weigh against those rules (signoff/pending, run 018).
+wires and, by where the markers lie, did not weigh against those rules
+(signoff/pending, run 018).
 
 What stays open in release 1.1, each in section Open items or
-signoff/pending: the DRC markers of the ECO's routing (23, in rules that
-release 1.0 does not break), the four new registers off the scan chains,
+signoff/pending: the markers of the ECO's routing (54 by the router's rules
+and 23 by the DRC deck, in rules that release 1.0 does not break), the four new registers off the scan chains,
 and the project's floorplan check on the ECO's database. There is no
 release 1.1 hand-off yet: `make eco-handoff` was not run, since its layout
 is not signed off.
+
 ## Building and testing
 
 The test command is
