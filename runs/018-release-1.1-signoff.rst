@@ -70,21 +70,25 @@ The layout picture that ``scripts/layout_png.py`` drew of this final
 database is byte-identical to run 016's (doc/layout_final.png). Detailed
 routing took 116 minutes here, the whole build 197 minutes.
 
-The difference of run 017 is found. Every stage up to the power grid gave
-byte-identical databases in run 017 and here. Placement then differed in one
-step, the detailed placer's mirroring:
+Where run 017's rebuild parted from run 016: every stage up to the power
+grid gave byte-identical databases in run 017 and here. Placement then
+differed in one step, the detailed placer's mirroring:
 
 .. code-block:: text
 
-   run 017 (the session's own shell)     [INFO DPL-0020] Mirrored 15955 instances
-   this run (clean environment)          [INFO DPL-0020] Mirrored 15954 instances
-   CI rehearsal of run 017 (empty HOME)  [INFO DPL-0020] Mirrored 15954 instances
+   run 017's rebuild (the session's own shell)       [INFO DPL-0020] Mirrored 15955 instances
+   run 017's CI rehearsal (empty HOME)               [INFO DPL-0020] Mirrored 15954 instances
+   this run (env -i, empty HOME)                     [INFO DPL-0020] Mirrored 15954 instances
+   this run's CI rehearsal (env -i, empty HOME)      [INFO DPL-0020] Mirrored 15955 instances
 
-and from there on the two builds part: 102 against 95 hold buffers in shift
-mode at global route, 16,873 against 16,628 violations after the first pass
-of detailed routing. Which part of the environment moves the mirroring step
-was not isolated. The release run therefore runs in a clean environment, as
-CI does.
+and from there on run 017's rebuild parted from run 016: 102 against 95
+hold buffers in shift mode at global route, 16,873 against 16,628 violations
+after the first pass of detailed routing. So the step does not give the same
+count in every process environment, even with the same thread count and an
+empty HOME; what decides it (the environment's contents, the folder's path,
+or something else) was not found. The builds with 15,954 matched run 016 at
+every later count, so a release rebuild should find that count in
+place.log before its hours of routing.
 
 The ECO: what went wrong first, and the fixes
 ---------------------------------------------

@@ -106,7 +106,11 @@ run 016's; its `signoff run signoff/xde.toml` printed `SIGNOFF PASS xde: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 `record` passing on all 19 recorded figures. Run 017's rebuild had parted
 from run 016 at the detailed placer's mirroring step (15,955 mirrored cells
-against 15,954), in the session's own shell environment.
+against 15,954). That step does not give the same count in every process
+environment, even with an empty HOME (run 018 lists four builds, two each
+way), and what decides it was not found: a rebuild of release 1.0 should
+find `Mirrored 15954 instances` in build/xde/logs/place.log before it goes
+on to the hours of routing.
 
 `make -j6 handoff THREADS=1` then ran in the same clone on run 016's
 database (3 minutes): the project's SDC and the hand-off SDC gave the same
@@ -206,10 +210,9 @@ the project's own checks with their self-tests on the placed and final
 databases of each, runs release 1.0's `signoff run` beside the ECO's build,
 and ends with the ECO's; with `SIGNOFF_FLAGS=--record` those runs also write
 `runs/signoff.csv`, and `ECO_SIGNOFF_FLAGS=--record` makes only the ECO's
-run write it while release 1.0's is compared with its record. Run it in a
-clean environment (an empty HOME, as CI has): in the session's own shell the
-detailed placer's mirroring step came out one cell different and the build
-parted from run 016 from there (run 018). It runs outside CI; at 8
+run write it while release 1.0's is compared with its record. Its
+placement does not repeat in every process environment (section Release
+1.0). It runs outside CI; at 8
 threads its stages took about 5 h 20 min in run 018 (3 h 17 min to
 release 1.0's views).
 
