@@ -149,8 +149,11 @@ eco-build:
 	$(MAKE) eco-views eco-finish
 	$(MAKE) eco-checks
 
-# CI: the function checks of both releases and the flow through global placement, side by side
+# CI: the function checks of both releases and the flow through global placement, side by side.
+# Release 1.0's bench, coverage and mutants are the longest leg (34 minutes at 4 jobs in a CI
+# rehearsal of run 018), so it gets CI_FUNCTION_JOBS and the two others SIGNOFF_THREADS.
 SIGNOFF_THREADS ?= 4
+CI_FUNCTION_JOBS ?= 9
 .PHONY: ci ci-function ci-eco ci-flow
 
 ci:
@@ -158,7 +161,7 @@ ci:
 
 ci-function:
 	python3 -m pytest -q model/tests
-	signoff run signoff/xde.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_THREADS)
+	signoff run signoff/xde.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(CI_FUNCTION_JOBS)
 	$(MAKE) check-fourstate
 
 ci-eco: $(ECO_STAMP)

@@ -39,12 +39,14 @@ $(ECO_DIR)/cones.json $(ECO_DIR)/cones.tcl &: $(ECO_DIR)/synth.v $(BUILD_DIR)/sy
 		--registers eco/r24.registers --out $@ --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/reports/cones.txt
 
 # the cones into the final database, placed and repaired among locked cells
-$(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/reports/eco_reroute.txt &: $(BUILD_DIR)/final.odb \
-		$(ECO_DIR)/cones.tcl eco/eco.tcl $(BACKEND_COMMON)
+$(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt &: \
+		$(BUILD_DIR)/final.odb $(ECO_DIR)/cones.tcl eco/eco.tcl $(BACKEND_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco.log eco/eco.tcl
 
-# the changed nets routed with every other wire held, then spliced into the placed DEF
-$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl $(STAGE_COMMON)
+# the changed nets routed among release 1.0's wires, those far from them held as special wires,
+# then spliced into the placed DEF
+$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def \
+		$(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_route.log eco/route.tcl
 
 $(ECO_DIR)/eco_spliced.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_routed_nets.def eco/splice.py
@@ -83,7 +85,7 @@ ECO_PATCHED_RTL = $(foreach file,$(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' $(ECO
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/final.odb $(ECO_VIEW_FILES)
 	scripts/check_withdrawn.py --kit $(KIT_DIR) --netlists $(ECO_DIR)
-	BUILD_DIR=$(ECO_DIR) CHECK_ODB=$(ECO_DIR)/final.odb PIN_TABLE=$(BUILD_DIR)/reports/pin_order.txt \
+	BUILD_DIR=$(ECO_DIR) CHECK_ODB=$(ECO_DIR)/final.odb CHECK_FINISHED=1 PIN_TABLE=$(BUILD_DIR)/reports/pin_order.txt \
 		$(OPENROAD) -log $(ECO_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	scripts/scan_shift_sim.py --odb $(ECO_DIR)/final.odb --chains $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt \
 		--kit $(KIT_DIR) --threads $(CHECK_THREADS) --work $(ECO_DIR)/scan_shift

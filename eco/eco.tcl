@@ -108,7 +108,11 @@ foreach cell $eco_cells {
 set new_flops {}
 foreach entry $eco_new_registers {
     lassign $entry name register master_name output_pin index siblings
-    set inst [odb::dbInst_create $block [master $master_name] [odb_name $name]]
+    # The release's scan stage makes every flop its SDFH twin (same QN), and so does the ECO.
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+        error "eco: new register $name is a $master_name, which has no SDFH twin"
+    }
+    set inst [odb::dbInst_create $block [master SDFHx${drive}_ASAP7_75t_$vt] [odb_name $name]]
     lappend created_insts $inst
     [pin_of $inst $output_pin] connect [dict get $new_outputs $register]
     dict set registers $register $inst
@@ -276,7 +280,7 @@ if {[dict size $placed_new] < [llength $created_insts]} {
 
 # Clocks of the new registers and of the registers that change clock: the clock net of the
 # nearest register that shares the clock in the patched netlist
-proc nearest_clock {inst siblings} {
+proc nearest_sibling {inst siblings} {
     lassign [$inst getLocation] x y
     set best ""
     foreach register $siblings {
@@ -292,14 +296,32 @@ proc nearest_clock {inst siblings} {
     if {$best eq ""} {
         error "eco: no clock sibling for [$inst getName]"
     }
-    return [[pin_of $best CLK] getNet]
+    return $best
 }
+proc nearest_clock {inst siblings} {
+    return [[pin_of [nearest_sibling $inst $siblings] CLK] getNet]
+}
+# A new register also goes on its sibling's scan chain, just ahead of the sibling: it takes the
+# sibling's scan input and its scan enable, and feeds the sibling's SI. The chain keeps one clock
+# leaf at that link and gains one flop.
 set clock_nets {}
+set scan_siblings {}
 dict for {flop siblings} $new_flops {
-    set net [nearest_clock $flop $siblings]
+    set sibling [nearest_sibling $flop $siblings]
+    set net [[pin_of $sibling CLK] getNet]
     [pin_of $flop CLK] connect $net
     lappend clock_nets $net
-    puts "eco: [$flop getName] clocked by [$net getName]"
+    [pin_of $flop SE] connect [[pin_of $sibling SE] getNet]
+    set sibling_si [pin_of $sibling SI]
+    set link [$sibling_si getNet]
+    if {$link eq "NULL"} {
+        error "eco: [$sibling getName] has no scan input"
+    }
+    $sibling_si disconnect
+    [pin_of $flop SI] connect $link
+    $sibling_si connect [[pin_of $flop QN] getNet]
+    lappend scan_siblings $sibling
+    puts "eco: [$flop getName] clocked by [$net getName], on the scan chain ahead of [$sibling getName]"
 }
 dict for {flop siblings} $moved_clocks {
     set iterm [pin_of $flop CLK]
@@ -413,7 +435,7 @@ foreach root $eco_roots {
 # clock arrival: ending_last left the gated above_from clock for the ungated one, 83 ps later at
 # SS, and the scan link into its SI then missed hold by 36.2 ps at SS in release 1.1's first
 # extracted timing, since only its D pin had been checked here.
-foreach flop [concat [dict keys $new_flops] [dict keys $moved_clocks]] {
+foreach flop [concat [dict keys $new_flops] [dict keys $moved_clocks] $scan_siblings] {
     foreach pin_name {D SI} {
         set iterm [$flop findITerm $pin_name]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
@@ -449,10 +471,12 @@ foreach endpoint $endpoints {
 # A pin whose register changed clock gets a wider margin: at ending_last's SI, three buffers
 # gave 14.7 ps on placement estimates, about -13.5 ps before them, where extraction had read
 # -36.2 ps at SS without them, so the estimate there reads some 23 ps high; 40 ps covers that
-# with the usual 10 to spare. Each BUFx2 adds about 9 ps there.
+# with the usual 10 to spare. Each BUFx2 adds about 9 ps there. The scan links that the new
+# registers make (into their SI and into their siblings' SI) take the same margin, since their
+# clock nets gain a load and are routed again.
 set moved_margin 40
 set moved_pins {}
-dict for {flop siblings} $moved_clocks {
+foreach flop [concat [dict keys $moved_clocks] [dict keys $new_flops] $scan_siblings] {
     lappend moved_pins "[$flop getName]/SI"
 }
 set hold_buffers 0
@@ -479,10 +503,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: repair added [llength $repair_insts] cells"
-if {[llength $repair_insts]} {
-    make_room $repair_insts
-    legalise $repair_insts
-}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -491,6 +511,13 @@ foreach net [$block getNets] {
 }
 foreach object $held_before {
     $object setDoNotTouch 1
+}
+# Fillers give way to the repair's cells only now: an untouchable filler or supply net cannot be
+# removed (ODB-0362, ODB-0372 in release 1.1's second ECO build, whose hold buffers at the new scan
+# links stood where no filler had given way yet).
+if {[llength $repair_insts]} {
+    make_room $repair_insts
+    legalise $repair_insts
 }
 
 # Fill the gaps again. The filler placer fills over fillers that are only PLACED (on release
@@ -567,4 +594,19 @@ corner_slacks $reports/eco_timing.rpt
 use_mode func
 write_db $build/eco_placed.odb
 write_def $build/eco_placed.def
-puts "eco: wrote $build/eco_placed.odb and $build/eco_placed.def"
+# The guides of every net that keeps its wires, for the routing session, which reads the DEF
+set guides [open $build/eco_placed.guide w]
+set guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+    puts $guides [$net getName]
+    puts $guides "("
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $guides ")"
+    incr guided
+}
+close $guides
+puts "eco: wrote $build/eco_placed.odb, $build/eco_placed.def and the guides of $guided nets"

@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization, counted as report_design_area does
+# utilization, counted as report_design_area does. It is a placement target (54% at RTL freeze).
+# A finished database (CHECK_FINISHED=1, as for release 1.1's ECO) holds fill in every gap and the
+# tree's and repair's buffers, so there the item is skipped, and says so.
 set target 54.0
 set tolerance 3.0
 set used 0.0
@@ -45,7 +47,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - $target) > $tolerance} {
+if {[info exists ::env(CHECK_FINISHED)] && $::env(CHECK_FINISHED)} {
+    puts [format "skip utilization %.1f%% with fill: a placement target, held on the release's placed database" $utilization]
+} elseif {abs($utilization - $target) > $tolerance} {
     fault [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
 } else {
     pass [format "utilization %.1f%%" $utilization]
