@@ -235,13 +235,16 @@ Every figure and view in these notes is release 1.0's unless it says
 otherwise. Release 1.1 (the R24 fix, an ECO on release 1.0's database)
 changes no port, pin, pin order, outline, supply or clock port, and no result
 field; only the extension cycles of seeds whose stream reaches column 2,048
-early are shorter. Inside, it adds 140 cells (4 of them registers, on
-existing clock leaves, and none of them on a scan chain) and removes 19,
-and one register moves from a clock gate's branch to the ungated tree (run
-018). Its views come from ``make eco-handoff``, into ``build/eco/handoff``,
-with the sign-off report of ``signoff/xde_eco.toml``; the manifest names the
-ECO's patch and its checksum. Its timing figures, from run 018: setup +4.0 ps
-at SS and hold +0.8 ps at FF, extracted (release 1.0: +6.8 and +1.0).
+early are shorter. Inside, it adds 154 cells (4 of them registers, on
+existing clock leaves, and 20 hold buffers) and removes 19, and one register
+moves from a clock gate's branch to the ungated tree (run 019). The four new
+registers are scan flops, each on the chain of the register whose clock leaf
+it shares, just ahead of it, so the eight chains hold 8,749 flops instead
+of 8,745 (8,749 in release 1.1, run 019); the chain file of the views lists them. Its views come from ``make eco-handoff``, into
+``build/eco/handoff``, with the sign-off report of ``signoff/xde_eco.toml``;
+the manifest names the ECO's patch and its checksum. Its timing figures, from
+run 019: setup +6.1 ps at SS and hold +0.9 ps at FF, extracted
+(release 1.0: +6.8 and +1.0).
 
 ``make handoff`` was last run on the database of run 016, the release run of
 1.0, in the clone that made it (commit 9da61d5): it passed the comparison

@@ -785,6 +785,7 @@ workload run, which release 1.1 does not change. The figures of section
 Floorplan and clocking are from run 016, the signed-off release run of 1.0
 (the README's section Release 1.0); release 1.1 changes no port, no pin and
 no clock buffer: its ECO puts four new registers on existing clock leaves and
-moves one register from a clock gate's branch to the ungated tree (run 018).
+scan chains and moves one register from a clock gate's branch to the ungated
+tree (run 019).
 
 Not run: the RTL at any PE count other than 24.

@@ -17,3 +17,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,band-end RTL,make signoff (release run 1.0),6.8,0.0,1.0,0,0,16680,56581,from empty at 9da61d5 (slew repair at global route to 65% of the limit): SIGNOFF PASS; worst data-pin slew 271.3 ps at SS (limit 320); worst clock pin 40.5 ps at TT; IR VDD 1.02% VSS 1.33% at 70.0 mW; 0.905 cells/cycle/PE
 017,R24 ECO (release 1.1),ECO trials; release 1.0 rebuild in detailed route,,,,0,,,,"patched RTL: bench 12 runs, coverage 100/98.99, mutants 30/30 and 16/20, bench_r24_cycles 14413 (1.0: 353391); ECO insertion tried on place.odb and grt.odb (134 cells, 19 swept), routing step on the platform sample design; 1.0 rebuild: 102 shift hold buffers at global route (run 016: 95), detailed route 16873 after iteration 0, not finished"
 018,R24 ECO (release 1.1),make signoff (release run of 1.0 and 1.1),4.0,0.0,0.8,0,23,16693,56702,"1.0 rebuilt from empty as run 016 (SIGNOFF PASS xde, record 19/19); ECO: 140 cells added, 19 removed, 393 nets rerouted, R24 example 14413 cycles (1.0: 353391); SIGNOFF FAIL xde-eco on routing (54 corner-spacing and M1 area markers) and drc (23), all else pass"
+019,R24 ECO (release 1.1),make signoff (release run of 1.0 and 1.1 at 6e9fc92),6.1,0.0,0.9,0,7,16628,56716,"1.0 rebuilt from empty as run 016 (SIGNOFF PASS xde, record 19/19); ECO: 154 cells added, 19 removed, 726 nets rerouted, 4 new scan flops on chains; xde-eco FAIL routing (39 corner-spacing) and drc (7), pending"

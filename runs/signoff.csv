@@ -21,17 +21,17 @@ xde-eco,bench_cells_per_cycle,21.724
 xde-eco,bench_pe_count,24
 xde-eco,bench_r24_cycles,14413
 xde-eco,bench_seeds_per_kcycle,3.891
-xde-eco,cell_area_um2,8266.12
+xde-eco,cell_area_um2,8267.43
 xde-eco,cells_per_cycle_per_pe,0.905167
 xde-eco,core_area_um2,29400
 xde-eco,die_area_um2,30943.4
-xde-eco,eco_cells_changed,159
+xde-eco,eco_cells_changed,173
 xde-eco,excepted_endpoints,0
 xde-eco,exceptions,1
-xde-eco,hold_slack_ns,0.000793
+xde-eco,hold_slack_ns,0.000855
 xde-eco,period_ns,1.25
-xde-eco,power_mw,70.0573
-xde-eco,setup_slack_ns,0.004032
+xde-eco,power_mw,70.0577
+xde-eco,setup_slack_ns,0.006126
 xde-eco,synth_cells,50928
-xde-eco,timed_endpoints,46505
-xde-eco,wire_length_um,442957
+xde-eco,timed_endpoints,46517
+xde-eco,wire_length_um,442977

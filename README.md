@@ -10,8 +10,8 @@ memories. Release 1.0 is signed off: the release `make signoff` from an
 empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`, and
 run 018 rebuilt it from empty with the same figures. Release 1.1 fixes
 finding R24 of the design review record as a functional ECO on release 1.0's
-database; run 018 built it, and its sign-off run passed every check but
-routing and DRC, on the ECO's new wires (section Release 1.1).
+database; run 019 built it, and its sign-off run passed every check but
+routing and DRC, on the ECO's new wires (section Release 1.1; run 019).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -20,9 +20,8 @@ Routed and filled database of run 016, drawn by `scripts/layout_png.py`
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
 logic).
-Release 1.1's database (run 018) is drawn the same way in
-`doc/layout_eco.png`; 174 of its pixels differ from this one, all in the
-sequencer's and X-drop unit's region.
+Release 1.1's database (run 019) is drawn the same way in
+`doc/layout_eco.png`.
 
 ## RTL freeze
 
@@ -42,27 +41,25 @@ empty build folder in a fresh clone at commit 9da61d5 (`signoff run
 signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
 gate-level simulation and equivalence are on the same GDS and netlist as the
 timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
-same figures (`record` passed on all 19). Release 1.1's come from run 018's
-`signoff run signoff/xde_eco.toml --record` at commit 73c73ae on the ECO's
-database, which the ECO's stages made at commit 4808e6a from that rebuild
-(the commit between changes only the ECO's sign-off configuration and a
-picture). Records: runs/016 and runs/018.
+same figures (`record` passed on all 19). Release 1.1's come from run 019's `make signoff` at commit 6e9fc92
+(`signoff run signoff/xde_eco.toml --record` on the ECO's database).
+Records: runs/016, runs/018 and runs/019.
 
-| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 018) |
+| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 019) |
 |---|---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +4.0 ps at SS |
-| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.8 ps at FF, +11.8 ps at TT, +22.8 ps at SS |
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +6.1 ps at SS |
+| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.9 ps at FF, +11.8 ps at TT, +23.3 ps at SS |
 | Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases | the same |
 | Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) | equal on those and the 3 R24 seeds (gatesim, 24 of 24); the R24 example 14,413 cycles (1.0: 353,391) |
-| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair | 56,702 placed: 140 added, 19 removed (goal: at most 392) |
+| Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair | 56,716 placed: 154 added, 19 removed (goal: at most 392; 173) |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed | the same, frozen |
-| Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) | 57.2% (8,266 um2 of cells) |
+| Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) | 57.2% (8,267 um2 of cells) |
 | Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) | 1.33% at 70.1 mW |
-| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins | 43.4 ps |
+| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins | 41.4 ps |
 | Slew at other pins | Liberty's limits | 271.3 ps at the worst pin at SS, 253.2 ps at TT, 261.6 ps at FF (limit 320 ps); capacitance at most 17.7 fF against 23.0 | within the limits (electrical passes) |
 | SLVT share | at most 25% of cells | none | none |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | **fail** (23 markers in three rules), pass |
-| Routing | signals on M1 to M7, clean | no wire above M7 (397 um on M7), 0 violations | **fail**: 54 router-rule markers on the ECO's wires |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | **fail** (7 corner-to-corner markers), pass |
+| Routing | signals on M1 to M7, clean | no wire above M7 (397 um on M7), 0 violations | **fail**: 39 corner-spacing markers on the ECO's wires |
 | Coverage | 90% lines and branches | 100% lines, 98.97% branches | 100% lines, 98.99% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) | 30 of 30, 16 of 20 control, the same four survivors |
 
@@ -108,9 +105,11 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 from run 016 at the detailed placer's mirroring step (15,955 mirrored cells
 against 15,954). That step does not give the same count in every process
 environment, even with an empty HOME (run 018 lists four builds, two each
-way), and what decides it was not found: a rebuild of release 1.0 should
-find `Mirrored 15954 instances` in build/xde/logs/place.log before it goes
-on to the hours of routing.
+way), and what decides it was not found. Run 019's rebuild mirrored 15,954
+at placement and then 19,437 at the clock stage (run 016: 19,436), and parted
+from run 016 there. A rebuild of release 1.0 should find `Mirrored 15954
+instances` in build/xde/logs/place.log and `Mirrored 19436 instances` in
+build/xde/logs/cts.log before it goes on to the hours of routing.
 
 `make -j6 handoff THREADS=1` then ran in the same clone on run 016's
 database (3 minutes): the project's SDC and the hand-off SDC gave the same
@@ -132,49 +131,48 @@ R24 example takes 13,669 cycles at 36 PEs (release 1.0: 234,307) and 14,413
 at 24 PEs (353,391). Nothing changes at the ports.
 
 The fix is an ECO, so release 1.0's RTL, constraints, flow and sign-off
-configuration stay as they are, and make still builds release 1.0 as run 016
-did (run 018). The RTL, model, testbench and case change is
-`eco/r24.patch`, which make applies to a copy in `build/eco/src`. The ECO
-stage (`eco/eco.tcl`, `eco/route.tcl`, `eco/splice.py`, `eco/load.tcl`)
-synthesises the patched RTL with the frozen settings, takes the fan-in cones
-of the changed registers, puts them into release 1.0's final database with
-every other cell locked, sweeps the gates that no longer drive anything,
-repairs slew and hold on what it touched, routes the changed nets with every
-other wire held, and finishes and writes the views with the release's own
-scripts. `signoff/xde_eco.toml` signs it off with the locked limits, a
-`[frozen]` table that starts from release 1.0's final database (ports, pins,
-pin order, outline, placement and clock tree, with an `except` list of the
-19 removed gates, the 4 new registers and the one register that changed
-clock, each named), and its own goals: the R24 seed's cycle count in the
-testbench equal to the patched model's, and at most 392 cells added and
-removed, twice the 196 of the patched synthesis's cones.
+configuration stay as they are, and make still builds release 1.0 from them
+(run 018 rebuilt run 016's database; section Release 1.0 says where a rebuild
+can part from it). The RTL, model, testbench and case change is
+`eco/r24.patch`, which make applies to a copy in `build/eco/src`. The ECO's
+stages:
 
-What the ECO changed (run 018; the ECO's stages at commit 4808e6a, its
-sign-off run at 73c73ae): 140 cells added (130 gates and 4 registers of
-the cones, 6 hold buffers), 19 removed, none resized or moved; 217 changed nets routed
-and 160 more of release 1.0's routed again because their M1 or M2 wires
-crossed a new cell, every other net copied unchanged from release 1.0's
-DEF; nothing at the
-ports, pins, outline or clock buffers. Extracted, setup is +4.0 ps at SS
-(release 1.0: +6.8) and hold +0.8 ps at FF (+1.0). The ECO's stages took 36
-minutes at 8 threads.
+- make synthesises the patched RTL with the frozen settings, and
+  `eco/cones.py` takes the fan-in cones of the changed registers from that
+  netlist.
+- `eco/eco.tcl` puts them into release 1.0's final database with every other
+  cell locked, sweeps the gates that no longer drive anything, makes the new
+  registers scan flops on their clock siblings' chains (just ahead of the
+  sibling), repairs slew and hold on what it touched, and fills the gaps.
+- `eco/route.tcl` routes the changed nets in a session of their own. Release
+  1.0's nets that lie wholly near the changed nets' guides stay ordinary wires
+  with their guides, so the router weighs every rule against them and may
+  move them; the others are held as special wires.
+- `eco/splice.py` and `eco/load.tcl` put the routed nets into the placed DEF
+  and load it; release 1.0's finishing and view scripts then run on it.
 
-`signoff run signoff/xde_eco.toml --record` on that database printed
-`SIGNOFF FAIL xde-eco (not signed off): 27 passed; failed: routing, drc`.
-Everything else passed, the function checks among them (bench with the R24
-goal at 14,413 cycles, gatesim 24 of 24, equiv, rtl, coverage and mutants),
-and frozen (ports, pins, pin order, outline, placement and clock tree, with
-the 24 listed exceptions). The ECO's routing breaks corner spacing and M1
-minimum area next to release 1.0's wires, which its router held as special
-wires and, by where the markers lie, did not weigh against those rules
-(signoff/pending, run 018).
+`signoff/xde_eco.toml` signs it off with the locked limits, a `[frozen]`
+table that starts from release 1.0's final database (ports, pins, pin order,
+outline, placement and clock tree, with an `except` list of the 19 removed
+gates, the 4 new registers and the one register that changed clock, each
+named), and its own goals: the R24 seed's cycle count in the testbench equal
+to the patched model's, and at most 392 cells added and removed, twice the
+196 of the patched synthesis's cones.
 
-What stays open in release 1.1, each in section Open items or
-signoff/pending: the markers of the ECO's routing (54 by the router's rules
-and 23 by the DRC deck, in rules that release 1.0 does not break), the four new registers off the scan chains,
-and the project's floorplan check on the ECO's database. There is no
-release 1.1 hand-off yet: `make eco-handoff` was not run, since its layout
-is not signed off.
+What the ECO changed (run 019, release run at commit 6e9fc92): 154 cells
+added (the cones' gates, 4 scan registers on their siblings' chains, 20 hold
+buffers), 19 removed, none resized or moved; 726 nets rerouted; nothing at
+the ports, pins, outline, placement of unchanged cells or clock tree (frozen
+passed 7 of 7). Extracted, setup is +6.1 ps at SS (release 1.0: +6.8) and
+hold +0.9 ps at FF (+1.0). The scan chains hold 8,749 flops.
+
+Run 019's `make signoff THREADS=8 ECO_SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS xde` (record 19 of 19) and `SIGNOFF FAIL xde-eco (not signed
+off): 27 passed; failed: routing, drc`. The ECO's routing breaks corner
+spacing at 39 places (M2 3, M3 35, M4 1) and the deck finds 7 corner-to-corner
+markers, each between a net that the ECO's router changed and one that it
+held (signoff/pending). There is no release 1.1 hand-off: `make eco-handoff`
+was not run, since its layout is not signed off.
 
 ## Building and testing
 
@@ -243,24 +241,21 @@ installation; the hand-off SDC names them and sources nothing.
 
 Open, each with its figure and cause:
 
-- `make signoff` does not run clean to its end: the project's floorplan
-  check, run on release 1.1's final database by `make eco-checks`, fails on
-  three items (run 018), so make stops before the ECO's sign-off run, which
-  run 018 then started by hand. The items:
-  - The four registers that the ECO adds are plain DFFHQNx1, not scan
-    flops, and are on no scan chain: the chains keep release 1.0's 8,745
-    flops of 8,749. Putting them on a chain is a scan ECO of its own (scan
-    flops, and re-stitched chain ends with their hold checked).
-  - The database loaded from the ECO's spliced DEF has no routing-layer
-    setting (the check reads "unset", where release 1.0's has M7); the
-    wires themselves stay on M2 to M7. `eco/load.tcl` should set the route
-    stage's layers again.
-  - The utilization item counts fill on a final database (96.5%); it is a
-    placement-stage item (54% within 3 points), and without fill the final
-    database reads about 57%, as release 1.0's does. `make eco-checks`
-    should not apply it to a final database.
-  The scan shift simulation through all eight chains, the four-state
-  simulation and their self-tests pass on the ECO's database (run 018).
+- A rebuild of release 1.0 from empty gives one of at least two databases.
+  The detailed placer's mirroring counts differ between processes (15,954 or
+  15,955 cells at placement, 19,436 or 19,437 at the clock stage), and the
+  rest follows: run 019's rebuild mirrored 15,954 and then 19,437 cells, and
+  had 102 hold buffers in the second round at global route and 16,873 router
+  violations after the first iteration, where run 016 had 95 and 16,628.
+  What decides the counts was not found; that rebuild was stopped in
+  detailed routing, so whether its database would pass sign-off is not
+  known. Runs 016 and 018 built the same database.
+- Release 1.1's routing and DRC (signoff/pending, run 019): 39 corner-spacing
+  markers and 7 deck markers between the ECO's routed nets and held ones.
+  A next attempt, not in make: the router's own check read from a DEF finds
+  606 markers on release 1.0's layout too, and those not at release 1.0's
+  places (40 corner-spacing, 53 in all, on 82 nets) match sign-off's; routing
+  those nets again was started and not finished (run 019).
 - Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
   and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
