@@ -45,15 +45,45 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_placed.guide 
 
 # the changed nets routed among release 1.0's wires, those far from them held as special wires,
 # then spliced into the placed DEF
-$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def \
-		$(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl $(STAGE_COMMON)
+$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed.guide $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def \
+		$(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl eco/route_procs.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_route.log eco/route.tcl
 
 $(ECO_DIR)/eco_spliced.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_routed_nets.def eco/splice.py
 	python3 eco/splice.py --placed $(ECO_DIR)/eco_placed.def --routed $(ECO_DIR)/eco_routed_nets.def \
 		--nets $(ECO_DIR)/reports/eco_reroute.txt --extra $(ECO_DIR)/reports/eco_reroute_extra.txt --out $@
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_spliced.def eco/load.tcl $(STAGE_COMMON)
+# Repair rounds: the router's checker on the spliced DEF against release 1.0's final DEF, and the
+# nets of the markers that release 1.0 lacks routed again, round by round, until a check finds
+# none or ECO_REPAIR_ROUNDS have routed. Markers still left go on to sign-off, which judges them.
+ECO_REPAIR_ROUNDS ?= 4
+ECO_REPAIR_SCRIPTS := eco/repair.tcl eco/route_procs.tcl
+$(ECO_DIR)/reports/eco_repair_check_base.rpt: $(BUILD_DIR)/final.def $(ECO_REPAIR_SCRIPTS) $(STAGE_COMMON)
+	mkdir -p $(ECO_DIR)/logs
+	$(ECO_ENV) REPAIR_ROUND=base $(OPENROAD) -log $(ECO_DIR)/logs/eco_repair_base.log eco/repair.tcl
+
+$(ECO_DIR)/eco_repaired.def: $(ECO_DIR)/eco_spliced.def $(ECO_DIR)/eco_routed.guide \
+		$(ECO_DIR)/reports/eco_repair_check_base.rpt $(ECO_REPAIR_SCRIPTS) eco/splice.py $(STAGE_COMMON)
+	rm -f $(ECO_DIR)/eco_repair_*.def $(ECO_DIR)/eco_repair_*.guide $(ECO_DIR)/reports/eco_repair_[0-9]*
+	cp $(ECO_DIR)/eco_spliced.def $(ECO_DIR)/eco_repair_0.def
+	cp $(ECO_DIR)/eco_routed.guide $(ECO_DIR)/eco_repair_0.guide
+	: > $(ECO_DIR)/reports/eco_repair_none.txt
+	last=0; \
+	for round in $$(seq 1 $$(($(ECO_REPAIR_ROUNDS) + 1))); do \
+		check_only=$$([ $$round -le $(ECO_REPAIR_ROUNDS) ] || echo REPAIR_CHECK_ONLY=1); \
+		$(ECO_ENV) REPAIR_ROUND=$$round env $$check_only $(OPENROAD) -log $(ECO_DIR)/logs/eco_repair_$$round.log \
+			eco/repair.tcl; \
+		[ -f $(ECO_DIR)/eco_repair_routed_$$round.def ] || break; \
+		python3 eco/splice.py --placed $(ECO_DIR)/eco_repair_$$last.def \
+			--routed $(ECO_DIR)/eco_repair_routed_$$round.def --nets $(ECO_DIR)/reports/eco_repair_none.txt \
+			--extra $(ECO_DIR)/reports/eco_repair_$$round.nets --out $(ECO_DIR)/eco_repair_$$round.def; \
+		last=$$round; \
+	done; \
+	cp $(ECO_DIR)/eco_repair_$$last.def $@; \
+	cat $(ECO_DIR)/reports/eco_repair_[0-9]*.txt | grep -v '^marker' > $(ECO_DIR)/reports/eco_repair.txt; \
+	cat $(ECO_DIR)/reports/eco_repair.txt
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_repaired.def eco/load.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_load.log eco/load.tcl
 
 # finishing and views as for the release, on the ECO's database

@@ -1,9 +1,9 @@
-# ECO, third step: the spliced DEF as the ECO's routed database
+# ECO, fourth step: the repaired DEF as the ECO's routed database
 source flow/common.tcl
 foreach lef [kit_lefs] {
     read_lef $lef
 }
-read_def $build/eco_spliced.def
+read_def $build/eco_repaired.def
 check_placement -verbose
 # the route stage's layers, which a DEF does not carry, for later checks
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,0 +1,85 @@
+# ECO, repair rounds after the changed nets' route. The router's own checker runs on the spliced
+# DEF and on release 1.0's final DEF (the baseline); a marker that the baseline lacks, by type,
+# layer and box, is the ECO's. The nets that such markers name lose their wires and are routed
+# again in a session like the first route's, with the nets that lie wholly near them as ordinary
+# wires and the rest held. The first route of run 019 left 40 corner-spacing markers, each
+# between a changed net and one of release 1.0's held nets, against which the router weighs no
+# corner spacing; here both nets of each marker are ordinary wires.
+# The bare checker also reports markers at its tiles' edges that are not real (606 on release
+# 1.0's final DEF, which sign-off passes): the baseline takes those out.
+# REPAIR_ROUND is "base" (check release 1.0's final DEF) or N from 1: check eco_repair_<N-1>.def
+# and, if it has markers of its own, route their nets and write eco_repair_routed_<N>.def with the
+# list of nets to splice, reports/eco_repair_<N>.nets, and the merged guides eco_repair_<N>.guide;
+# with REPAIR_CHECK_ONLY set, it only checks.
+source flow/common.tcl
+source eco/route_procs.tcl
+set round $::env(REPAIR_ROUND)
+set reports $build/reports
+foreach lef [kit_lefs] {
+    read_lef $lef
+}
+if {$round eq "base"} {
+    read_def $::env(BASE_DIR)/final.def
+    drt::check_drc -output_file $reports/eco_repair_check_base.rpt
+    puts "eco: [llength [read_markers $reports/eco_repair_check_base.rpt]] markers on release 1.0's final DEF"
+    return
+}
+set previous [expr {$round - 1}]
+read_def $build/eco_repair_$previous.def
+read_guides $build/eco_repair_$previous.guide
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+drt::check_drc -output_file $reports/eco_repair_check_$round.rpt
+set baseline {}
+foreach marker [read_markers $reports/eco_repair_check_base.rpt] {
+    dict set baseline [lindex $marker 0] 1
+}
+set new {}
+set counts {}
+foreach marker [read_markers $reports/eco_repair_check_$round.rpt] {
+    lassign $marker key type layer box nets
+    if {[dict exists $baseline $key]} continue
+    lappend new $marker
+    dict incr counts "$type $layer"
+}
+set summary [open $reports/eco_repair_$round.txt w]
+puts $summary "ECO repair round $round (eco/repair.tcl): [llength $new] markers of the router's checker on eco_repair_$previous.def that release 1.0's final DEF lacks"
+dict for {what count} $counts {
+    puts $summary "  $what: $count"
+}
+foreach marker $new {
+    lassign $marker key type layer box nets
+    puts $summary "marker $type $layer ($box) [join $nets { }]"
+}
+close $summary
+puts "eco: repair round $round, [llength $new] markers that release 1.0 lacks: $counts"
+if {![llength $new] || [info exists ::env(REPAIR_CHECK_ONLY)]} {
+    return
+}
+
+# The markers' nets lose their wires; supply nets and nets that the DEF holds as special stay.
+set extra {}
+foreach marker $new {
+    foreach name [lindex $marker end] {
+        set net [find_marker_net $block $name]
+        if {$net eq "NULL"} {
+            error "eco: marker net $name is not in eco_repair_$previous.def"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set extra [$net getName] 1
+    }
+}
+if {![dict size $extra]} {
+    error "eco: repair round $round: the [llength $new] new markers name no signal net with wires"
+}
+set to_route [nets_to_route $block]
+puts "eco: repair round $round, [dict size $extra] nets lose their wires, [llength $to_route] nets to route"
+eco_global_route
+hold_outside_window $block $to_route $dbu extra
+route_rounds $block {12 20 64} $reports/eco_repair_drc_$round.rpt extra
+write_net_list $reports/eco_repair_$round.nets [dict keys $extra]
+write_merged_guides $block $build/eco_repair_$previous.guide $build/eco_repair_$round.guide
+write_def $build/eco_repair_routed_$round.def
+puts "eco: repair round $round, wrote $build/eco_repair_routed_$round.def with [dict size $extra] nets to splice"
