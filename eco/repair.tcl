@@ -22,7 +22,7 @@ if {$round eq "base"} {
     read_def $::env(BASE_DIR)/final.def
     drt::check_drc -output_file $reports/eco_repair_check_base.rpt
     puts "eco: [llength [read_markers $reports/eco_repair_check_base.rpt]] markers on release 1.0's final DEF"
-    return
+    exit 0
 }
 set previous [expr {$round - 1}]
 read_def $build/eco_repair_$previous.def
@@ -55,7 +55,7 @@ foreach marker $new {
 close $summary
 puts "eco: repair round $round, [llength $new] markers that release 1.0 lacks: $counts"
 if {![llength $new] || [info exists ::env(REPAIR_CHECK_ONLY)]} {
-    return
+    exit 0
 }
 
 # The markers' nets lose their wires; supply nets and nets that the DEF holds as special stay.
