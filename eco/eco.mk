@@ -10,12 +10,13 @@ ECO_RTL = $(shell python3 eco/design.py --files $(ECO_SRC))
 ECO_ENV = BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) RTL_FILES="$(ECO_RTL)" RTL_INCLUDES=
 
 
-.PHONY: eco-src eco-synth eco-place eco-route eco-finish eco-views eco-handoff
+.PHONY: eco-src eco-synth eco-place eco-route eco-repair eco-finish eco-views eco-handoff
 
 eco-src: $(ECO_STAMP)
 eco-synth: $(ECO_DIR)/synth.v
 eco-place: $(ECO_DIR)/eco_placed.odb
-eco-route: $(ECO_DIR)/eco.odb
+eco-route: $(ECO_DIR)/eco_spliced.def
+eco-repair: $(ECO_DIR)/eco.odb
 eco-finish: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/final.png
 
 # The frozen sources, copied and patched
@@ -70,10 +71,11 @@ $(ECO_DIR)/eco_repaired.def: $(ECO_DIR)/eco_spliced.def $(ECO_DIR)/eco_routed.gu
 	: > $(ECO_DIR)/reports/eco_repair_none.txt
 	last=0; \
 	for round in $$(seq 1 $$(($(ECO_REPAIR_ROUNDS) + 1))); do \
-		check_only=$$([ $$round -le $(ECO_REPAIR_ROUNDS) ] || echo REPAIR_CHECK_ONLY=1); \
-		$(ECO_ENV) REPAIR_ROUND=$$round env $$check_only $(OPENROAD) -log $(ECO_DIR)/logs/eco_repair_$$round.log \
-			eco/repair.tcl; \
-		[ -f $(ECO_DIR)/eco_repair_routed_$$round.def ] || break; \
+		$(ECO_ENV) REPAIR_ROUND=$$round REPAIR_STEP=check $(OPENROAD) \
+			-log $(ECO_DIR)/logs/eco_repair_check_$$round.log eco/repair.tcl; \
+		[ -s $(ECO_DIR)/reports/eco_repair_$$round.seeds ] && [ $$round -le $(ECO_REPAIR_ROUNDS) ] || break; \
+		$(ECO_ENV) REPAIR_ROUND=$$round REPAIR_STEP=route $(OPENROAD) \
+			-log $(ECO_DIR)/logs/eco_repair_$$round.log eco/repair.tcl; \
 		python3 eco/splice.py --placed $(ECO_DIR)/eco_repair_$$last.def \
 			--routed $(ECO_DIR)/eco_repair_routed_$$round.def --nets $(ECO_DIR)/reports/eco_repair_none.txt \
 			--extra $(ECO_DIR)/reports/eco_repair_$$round.nets --out $(ECO_DIR)/eco_repair_$$round.def; \

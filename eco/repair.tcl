@@ -7,10 +7,13 @@
 # corner spacing; here both nets of each marker are ordinary wires.
 # The bare checker also reports markers at its tiles' edges that are not real (606 on release
 # 1.0's final DEF, which sign-off passes): the baseline takes those out.
-# REPAIR_ROUND is "base" (check release 1.0's final DEF) or N from 1: check eco_repair_<N-1>.def
-# and, if it has markers of its own, route their nets and write eco_repair_routed_<N>.def with the
-# list of nets to splice, reports/eco_repair_<N>.nets, and the merged guides eco_repair_<N>.guide;
-# with REPAIR_CHECK_ONLY set, it only checks.
+# REPAIR_ROUND is "base" (check release 1.0's final DEF) or N from 1. With REPAIR_STEP=check, the
+# session checks eco_repair_<N-1>.def and lists the nets of the markers of its own in
+# reports/eco_repair_<N>.seeds; with REPAIR_STEP=route, a session of its own routes those nets
+# and writes eco_repair_routed_<N>.def, the list of nets to splice, reports/eco_repair_<N>.nets,
+# and the merged guides eco_repair_<N>.guide. The two steps have sessions of their own: after the
+# check in the same session, the detailed router stopped with DRT-1231 (a pin without access
+# point) at 32 GB, in release 1.1's first repair round.
 source flow/common.tcl
 source eco/route_procs.tcl
 set round $::env(REPAIR_ROUND)
@@ -25,54 +28,64 @@ if {$round eq "base"} {
     exit 0
 }
 set previous [expr {$round - 1}]
+set seeds $reports/eco_repair_$round.seeds
 read_def $build/eco_repair_$previous.def
-read_guides $build/eco_repair_$previous.guide
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-drt::check_drc -output_file $reports/eco_repair_check_$round.rpt
-set baseline {}
-foreach marker [read_markers $reports/eco_repair_check_base.rpt] {
-    dict set baseline [lindex $marker 0] 1
-}
-set new {}
-set counts {}
-foreach marker [read_markers $reports/eco_repair_check_$round.rpt] {
-    lassign $marker key type layer box nets
-    if {[dict exists $baseline $key]} continue
-    lappend new $marker
-    dict incr counts "$type $layer"
-}
-set summary [open $reports/eco_repair_$round.txt w]
-puts $summary "ECO repair round $round (eco/repair.tcl): [llength $new] markers of the router's checker on eco_repair_$previous.def that release 1.0's final DEF lacks"
-dict for {what count} $counts {
-    puts $summary "  $what: $count"
-}
-foreach marker $new {
-    lassign $marker key type layer box nets
-    puts $summary "marker $type $layer ($box) [join $nets { }]"
-}
-close $summary
-puts "eco: repair round $round, [llength $new] markers that release 1.0 lacks: $counts"
-if {![llength $new] || [info exists ::env(REPAIR_CHECK_ONLY)]} {
+if {$::env(REPAIR_STEP) eq "check"} {
+    drt::check_drc -output_file $reports/eco_repair_check_$round.rpt
+    set baseline {}
+    foreach marker [read_markers $reports/eco_repair_check_base.rpt] {
+        dict set baseline [lindex $marker 0] 1
+    }
+    set new {}
+    set counts {}
+    set names {}
+    foreach marker [read_markers $reports/eco_repair_check_$round.rpt] {
+        lassign $marker key type layer box nets
+        if {[dict exists $baseline $key]} continue
+        lappend new $marker
+        dict incr counts "$type $layer"
+        foreach name $nets {
+            dict set names $name 1
+        }
+    }
+    set summary [open $reports/eco_repair_$round.txt w]
+    puts $summary "ECO repair round $round (eco/repair.tcl): [llength $new] markers of the router's checker on eco_repair_$previous.def that release 1.0's final DEF lacks"
+    dict for {what count} $counts {
+        puts $summary "  $what: $count"
+    }
+    foreach marker $new {
+        lassign $marker key type layer box nets
+        puts $summary "marker $type $layer ($box) [join $nets { }]"
+    }
+    close $summary
+    write_net_list $seeds [dict keys $names]
+    puts "eco: repair round $round, [llength $new] markers that release 1.0 lacks, on [dict size $names] nets: $counts"
     exit 0
+}
+if {$::env(REPAIR_STEP) ne "route"} {
+    error "eco: REPAIR_STEP is check or route, not $::env(REPAIR_STEP)"
 }
 
 # The markers' nets lose their wires; supply nets and nets that the DEF holds as special stay.
+read_guides $build/eco_repair_$previous.guide
 set extra {}
-foreach marker $new {
-    foreach name [lindex $marker end] {
-        set net [find_marker_net $block $name]
-        if {$net eq "NULL"} {
-            error "eco: marker net $name is not in eco_repair_$previous.def"
-        }
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        dict set extra [$net getName] 1
+set stream [open $seeds]
+set names [split [string trim [read $stream]] \n]
+close $stream
+foreach name $names {
+    set net [find_marker_net $block $name]
+    if {$net eq "NULL"} {
+        error "eco: marker net $name is not in eco_repair_$previous.def"
     }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set extra [$net getName] 1
 }
 if {![dict size $extra]} {
-    error "eco: repair round $round: the [llength $new] new markers name no signal net with wires"
+    error "eco: repair round $round: the markers' nets in $seeds name no signal net with wires"
 }
 set to_route [nets_to_route $block]
 puts "eco: repair round $round, [dict size $extra] nets lose their wires, [llength $to_route] nets to route"

@@ -148,8 +148,16 @@ stages:
   1.0's nets that lie wholly near the changed nets' guides stay ordinary wires
   with their guides, so the router weighs every rule against them and may
   move them; the others are held as special wires.
-- `eco/splice.py` and `eco/load.tcl` put the routed nets into the placed DEF
-  and load it; release 1.0's finishing and view scripts then run on it.
+- `eco/splice.py` puts the routed nets into the placed DEF.
+- `eco/repair.tcl` runs the router's own check on that DEF and on release
+  1.0's final DEF; the nets of each marker that release 1.0 does not have
+  lose their wires and are routed again, with the nets that lie wholly near
+  them as ordinary wires, and are spliced in. Rounds go on until a check
+  finds no such marker or four rounds have routed. The bare check also
+  reports markers at its tiles' edges that are not real (606 on release
+  1.0's layout, which sign-off passes), so only the difference counts.
+- `eco/load.tcl` loads the repaired DEF; release 1.0's finishing and view
+  scripts then run on it.
 
 `signoff/xde_eco.toml` signs it off with the locked limits, a `[frozen]`
 table that starts from release 1.0's final database (ports, pins, pin order,
@@ -200,7 +208,7 @@ views, and `make hold-classes` counts the clock stage's hold buffers by
 endpoint class. `make handoff` collects the views for chip integration in
 `build/xde/handoff` with a manifest (integration notes, section Hand-off
 views). `make eco-src`, `make eco-synth`, `make eco-place`, `make
-eco-route`, `make eco-finish` and `make eco-views` build release 1.1 in
+eco-route`, `make eco-repair`, `make eco-finish` and `make eco-views` build release 1.1 in
 `build/eco` from release 1.0's final database, `make eco-checks` runs the
 project's own checks on it, and `make eco-handoff` collects its views.
 `make signoff` rebuilds all of it from a clean checkout, both releases, runs
@@ -244,12 +252,19 @@ Open, each with its figure and cause:
 - A rebuild of release 1.0 from empty gives one of at least two databases.
   The detailed placer's mirroring counts differ between processes (15,954 or
   15,955 cells at placement, 19,436 or 19,437 at the clock stage), and the
-  rest follows: run 019's rebuild mirrored 15,954 and then 19,437 cells, and
-  had 102 hold buffers in the second round at global route and 16,873 router
-  violations after the first iteration, where run 016 had 95 and 16,628.
-  What decides the counts was not found; that rebuild was stopped in
-  detailed routing, so whether its database would pass sign-off is not
-  known. Runs 016 and 018 built the same database.
+  rest follows: run 019's first rebuild mirrored 15,954 and then 19,437
+  cells, and had 102 hold buffers in the second round at global route and
+  16,873 router violations after the first iteration, where run 016 had 95
+  and 16,628. Run 020 ran the clock stage eight times on one placed
+  database; it gave 19,436 five times and 19,437 three times, and the logs
+  of two that parted are equal up to the stage's last mirroring step. The
+  same clone and environment gave the same count twice, with address-space
+  randomisation on and off, and one more environment variable turned a
+  clone's 19,437 into 19,436; so the count follows the process's environment
+  and paths, and which of them decides was not found. Runs 016, 018, 019
+  (its second rebuild) and 020 built the same database (layout
+  picture byte-identical to run 016's). Whether the other database would
+  pass sign-off is not known.
 - Release 1.1's routing and DRC (signoff/pending, run 019): 39 corner-spacing
   markers and 7 deck markers between the ECO's routed nets and held ones.
   A next attempt, not in make: the router's own check read from a DEF finds
