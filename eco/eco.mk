@@ -37,7 +37,7 @@ $(ECO_DIR)/synth.v: $(ECO_STAMP) flow/synth.tcl $(KIT_STAMP)
 # the changed registers' fan-in cones of the patched netlist
 $(ECO_DIR)/cones.json $(ECO_DIR)/cones.tcl &: $(ECO_DIR)/synth.v $(BUILD_DIR)/synth.v eco/cones.py eco/r24.registers
 	python3 eco/cones.py --synth $(ECO_DIR)/synth.v --base $(BUILD_DIR)/synth.v \
-		--registers eco/r24.registers --out $@ --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/reports/cones.txt
+		--registers eco/r24.registers --out $(ECO_DIR)/cones.json --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/reports/cones.txt
 
 # the cones into the final database, placed and repaired among locked cells
 $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt &: \
