@@ -89,6 +89,64 @@ if {![dict size $extra]} {
 }
 set to_route [nets_to_route $block]
 puts "eco: repair round $round, [dict size $extra] nets lose their wires, [llength $to_route] nets to route"
+
+# A held net's M1 or M2 wire or its V1 or V2 via over a cell whose pin is to be routed leaves
+# that pin no access point, since the router treats held wires as fixed: the first repair round
+# stopped with DRT-1231 at a flop's D and SI pins. So the nets with such shapes over the cells
+# of the nets to route lose their wires too, and so on for the cells of those, up to three times.
+set low_layers {M1 M2}
+set bin_size $dbu
+set low_bins {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            set layer [lindex $shape 4]
+        } else {
+            set layer [lindex $shape 2]
+        }
+        if {$layer ni $low_layers} continue
+        lassign [lindex $shape end] x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+                dict lappend low_bins $bx,$by [list $net $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+}
+set pending $to_route
+for {set level 1} {$level <= 3 && [llength $pending]} {incr level} {
+    set freed {}
+    foreach net $pending {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set cx0 [$box xMin]
+            set cy0 [$box yMin]
+            set cx1 [$box xMax]
+            set cy1 [$box yMax]
+            for {set bx [expr {$cx0 / $bin_size}]} {$bx <= $cx1 / $bin_size} {incr bx} {
+                for {set by [expr {$cy0 / $bin_size}]} {$by <= $cy1 / $bin_size} {incr by} {
+                    if {![dict exists $low_bins $bx,$by]} continue
+                    foreach entry [dict get $low_bins $bx,$by] {
+                        lassign $entry other x0 y0 x1 y1
+                        if {$x1 <= $cx0 || $x0 >= $cx1 || $y1 <= $cy0 || $y0 >= $cy1} continue
+                        if {[$other getWire] eq "NULL"} continue
+                        odb::dbWire_destroy [$other getWire]
+                        dict set extra [$other getName] 1
+                        lappend freed $other
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: repair round $round, level $level: [llength $freed] nets with M1 or M2 shapes over the cells of nets to route lose their wires"
+    set pending $freed
+}
+set to_route [nets_to_route $block]
+puts "eco: repair round $round, [llength $to_route] nets to route"
 eco_global_route
 hold_outside_window $block $to_route $dbu extra
 route_rounds $block {12 20 64} $reports/eco_repair_drc_$round.rpt extra
