@@ -90,10 +90,11 @@ if {![dict size $extra]} {
 set to_route [nets_to_route $block]
 puts "eco: repair round $round, [dict size $extra] nets lose their wires, [llength $to_route] nets to route"
 
-# A held net's M1 or M2 wire or its V1 or V2 via over a cell whose pin is to be routed leaves
-# that pin no access point, since the router treats held wires as fixed: the first repair round
-# stopped with DRT-1231 at a flop's D and SI pins. So the nets with such shapes over the cells
-# of the nets to route lose their wires too, and so on for the cells of those, up to three times.
+# A held net's M1 or M2 wire or its V1 or V2 via over a pin to be routed leaves that pin no access
+# point, since the router treats held wires as fixed: the first repair round stopped with DRT-1231
+# at a flop's D and SI pins. So the nets with such shapes over those pins stay ordinary wires: their
+# guides widen the window like the nets to route. (Freeing the nets with such shapes over the pins'
+# whole cells, three steps out, would have routed 31,103 nets.)
 set low_layers {M1 M2}
 set bin_size $dbu
 set low_bins {}
@@ -115,40 +116,31 @@ foreach net [$block getNets] {
         }
     }
 }
-set pending $to_route
-for {set level 1} {$level <= 3 && [llength $pending]} {incr level} {
-    set freed {}
-    foreach net $pending {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            set cx0 [$box xMin]
-            set cy0 [$box yMin]
-            set cx1 [$box xMax]
-            set cy1 [$box yMax]
-            for {set bx [expr {$cx0 / $bin_size}]} {$bx <= $cx1 / $bin_size} {incr bx} {
-                for {set by [expr {$cy0 / $bin_size}]} {$by <= $cy1 / $bin_size} {incr by} {
-                    if {![dict exists $low_bins $bx,$by]} continue
-                    foreach entry [dict get $low_bins $bx,$by] {
-                        lassign $entry other x0 y0 x1 y1
-                        if {$x1 <= $cx0 || $x0 >= $cx1 || $y1 <= $cy0 || $y0 >= $cy1} continue
-                        if {[$other getWire] eq "NULL"} continue
-                        odb::dbWire_destroy [$other getWire]
-                        dict set extra [$other getName] 1
-                        lappend freed $other
-                    }
+set keep {}
+foreach net $to_route {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        set px0 [$box xMin]
+        set py0 [$box yMin]
+        set px1 [$box xMax]
+        set py1 [$box yMax]
+        for {set bx [expr {$px0 / $bin_size}]} {$bx <= $px1 / $bin_size} {incr bx} {
+            for {set by [expr {$py0 / $bin_size}]} {$by <= $py1 / $bin_size} {incr by} {
+                if {![dict exists $low_bins $bx,$by]} continue
+                foreach entry [dict get $low_bins $bx,$by] {
+                    lassign $entry other x0 y0 x1 y1
+                    if {$x1 <= $px0 || $x0 >= $px1 || $y1 <= $py0 || $y0 >= $py1} continue
+                    if {$other in $to_route} continue
+                    dict set keep $other 1
                 }
             }
         }
     }
-    puts "eco: repair round $round, level $level: [llength $freed] nets with M1 or M2 shapes over the cells of nets to route lose their wires"
-    set pending $freed
 }
-set to_route [nets_to_route $block]
-puts "eco: repair round $round, [llength $to_route] nets to route"
+puts "eco: repair round $round, [dict size $keep] nets with M1 or M2 shapes over the pins of the nets to route stay ordinary wires"
 eco_global_route
-hold_outside_window $block $to_route $dbu extra
+hold_outside_window $block [concat $to_route [dict keys $keep]] $dbu extra
 route_rounds $block {12 20 64} $reports/eco_repair_drc_$round.rpt extra
 write_net_list $reports/eco_repair_$round.nets [dict keys $extra]
 write_merged_guides $block $build/eco_repair_$previous.guide $build/eco_repair_$round.guide
