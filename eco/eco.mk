@@ -57,7 +57,10 @@ $(ECO_DIR)/eco_spliced.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_routed_nets
 # Repair rounds: the router's checker on the spliced DEF against release 1.0's final DEF, and the
 # nets of the markers that release 1.0 lacks routed again, round by round, until a check finds
 # none or ECO_REPAIR_ROUNDS have routed. Markers still left go on to sign-off, which judges them.
-ECO_REPAIR_ROUNDS ?= 4
+# The rounds are off (0) by default: in run 020 the router stopped with DRT-1231 (a pin without
+# access point under held wires) in each of its three first rounds, so the release runs the
+# check alone, which writes the markers of the ECO's own to reports/eco_repair.txt.
+ECO_REPAIR_ROUNDS ?= 0
 ECO_REPAIR_SCRIPTS := eco/repair.tcl eco/route_procs.tcl
 $(ECO_DIR)/reports/eco_repair_check_base.rpt: $(BUILD_DIR)/final.def $(ECO_REPAIR_SCRIPTS) $(STAGE_COMMON)
 	mkdir -p $(ECO_DIR)/logs
