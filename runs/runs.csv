@@ -18,3 +18,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,R24 ECO (release 1.1),ECO trials; release 1.0 rebuild in detailed route,,,,0,,,,"patched RTL: bench 12 runs, coverage 100/98.99, mutants 30/30 and 16/20, bench_r24_cycles 14413 (1.0: 353391); ECO insertion tried on place.odb and grt.odb (134 cells, 19 swept), routing step on the platform sample design; 1.0 rebuild: 102 shift hold buffers at global route (run 016: 95), detailed route 16873 after iteration 0, not finished"
 018,R24 ECO (release 1.1),make signoff (release run of 1.0 and 1.1),4.0,0.0,0.8,0,23,16693,56702,"1.0 rebuilt from empty as run 016 (SIGNOFF PASS xde, record 19/19); ECO: 140 cells added, 19 removed, 393 nets rerouted, R24 example 14413 cycles (1.0: 353391); SIGNOFF FAIL xde-eco on routing (54 corner-spacing and M1 area markers) and drc (23), all else pass"
 019,R24 ECO (release 1.1),make signoff (release run of 1.0 and 1.1 at 6e9fc92),6.1,0.0,0.9,0,7,16628,56716,"1.0 rebuilt from empty as run 016 (SIGNOFF PASS xde, record 19/19); ECO: 154 cells added, 19 removed, 726 nets rerouted, 4 new scan flops on chains; xde-eco FAIL routing (39 corner-spacing) and drc (7), pending"
+020,R24 ECO (release 1.1),release 1.0 rebuild and ECO repair rounds; release steps at c5231e8 (1.0) and 97f740e (ECO),6.1,0.0,0.9,0,7,16628,56716,"1.0 rebuilt as run 016 after the clock stage mirrored 19437 once (8 clock-stage runs: 19436 x5, 19437 x3); SIGNOFF PASS xde (record 19/19); ECO as run 019; repair rounds stopped with DRT-1231 (3 of 4 attempts), off by default; xde-eco routing 39 and drc 7 stay pending"

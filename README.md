@@ -10,8 +10,9 @@ memories. Release 1.0 is signed off: the release `make signoff` from an
 empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`, and
 run 018 rebuilt it from empty with the same figures. Release 1.1 fixes
 finding R24 of the design review record as a functional ECO on release 1.0's
-database; run 019 built it, and its sign-off run passed every check but
-routing and DRC, on the ECO's new wires (section Release 1.1; run 019).
+database; runs 019 and 020 built it, and its sign-off runs passed every
+check but routing and DRC, on the ECO's new wires (section Release 1.1;
+runs 019 and 020).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -42,10 +43,11 @@ signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
 gate-level simulation and equivalence are on the same GDS and netlist as the
 timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
 same figures (`record` passed on all 19). Release 1.1's come from run 019's `make signoff` at commit 6e9fc92
-(`signoff run signoff/xde_eco.toml --record` on the ECO's database).
-Records: runs/016, runs/018 and runs/019.
+(`signoff run signoff/xde_eco.toml --record` on the ECO's database), and
+run 020's release run at commit 97f740e gave the same figures.
+Records: runs/016, runs/018, runs/019 and runs/020.
 
-| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 019) |
+| Target | Specification | Release 1.0 (run 016) | Release 1.1 (runs 019 and 020) |
 |---|---|---|---|
 | Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +6.1 ps at SS |
 | Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.9 ps at FF, +11.8 ps at TT, +23.3 ps at SS |
@@ -179,8 +181,15 @@ Run 019's `make signoff THREADS=8 ECO_SIGNOFF_FLAGS=--record` printed
 off): 27 passed; failed: routing, drc`. The ECO's routing breaks corner
 spacing at 39 places (M2 3, M3 35, M4 1) and the deck finds 7 corner-to-corner
 markers, each between a net that the ECO's router changed and one that it
-held (signoff/pending). There is no release 1.1 hand-off: `make eco-handoff`
-was not run, since its layout is not signed off.
+held (signoff/pending). Run 020 ran the same steps, the ECO's at commit
+97f740e, in separate make invocations in one clone (release 1.0's views,
+its checks and sign-off run, the ECO to its loaded database, `make
+eco-build`, the ECO's `signoff run --record`) and got the same: `SIGNOFF PASS xde` (record 19 of
+19), and for xde-eco 27 passed with routing and drc open as listed, with
+byte-identical layout pictures and unchanged recorded figures. Its attempts
+to route the markers' nets again in repair rounds stopped with DRT-1231
+(runs/020). There is no release 1.1 hand-off: `make eco-handoff` was not
+run, since its layout is not signed off.
 
 ## Building and testing
 
@@ -265,12 +274,19 @@ Open, each with its figure and cause:
   (its second rebuild) and 020 built the same database (layout
   picture byte-identical to run 016's). Whether the other database would
   pass sign-off is not known.
-- Release 1.1's routing and DRC (signoff/pending, run 019): 39 corner-spacing
-  markers and 7 deck markers between the ECO's routed nets and held ones.
-  A next attempt, not in make: the router's own check read from a DEF finds
-  606 markers on release 1.0's layout too, and those not at release 1.0's
-  places (40 corner-spacing, 53 in all, on 82 nets) match sign-off's; routing
-  those nets again was started and not finished (run 019).
+- Release 1.1's routing and DRC (signoff/pending, runs 019 and 020): 39
+  corner-spacing markers and 7 deck markers between the ECO's routed nets
+  and held ones. The router's own check, which make now runs on the ECO's
+  DEF against release 1.0's (`build/eco/reports/eco_repair.txt`), finds 40
+  corner-spacing markers (sign-off: 39) and 13 others that release 1.0
+  lacks, on 82 nets. Routing those nets again in rounds
+  (`ECO_REPAIR_ROUNDS`, off by default) stopped with DRT-1231 in all three
+  attempts that routed (a fourth would have routed 31,103 nets): the
+  router rips up ordinary wires next to its markers and then finds their
+  pins without access point under held wires on M2 and M3 (run 020). A next
+  attempt would hold no wires near the markers' nets, at the router's cost
+  in time and memory, or route them in the placed database, where the
+  router crashed once as it wrote its access points (run 019).
 - Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
   and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
