@@ -167,13 +167,14 @@ passed in 18 min 46 s, beside the two sign-off runs.
 
 After the release run, two more tries in the development build, not
 committed (12 threads): the nets with M1, M2 or M3 shapes over the pins to
-be routed and over the SE pin that DRT-1231 had named kept as ordinary wires
-(1,634 nets, window 9,874 um2, 23,832 ordinary); then the same with those
-nets ordinary whatever the window (1,632 nets, 10,783 ordinary). Both stopped
-with DRT-1231 at the same SE pin, within 6 minutes. So that pin's access is
-not blocked by the M1 to M3 wires of other nets; what blocks it (the held
-wires on M5 and M6 over it, the power grid, or the router's reuse of one
-instance's access pattern for its like) was not found.
+be routed and over the three pins that DRT-1231 had named kept as ordinary
+wires (1,634 nets, window 9,874 um2, 23,832 ordinary); then the same with
+those nets ordinary whatever the window, from the SE pin alone (1,632 nets,
+10,783 ordinary). Both stopped with DRT-1231 at the same SE pin, within 6
+minutes. So that pin's access is not blocked by the M1 to M3 wires of other
+nets; what blocks it (the held wires on M5 and M6 over it, the power grid,
+or the router's reuse of one instance's access pattern for its like) was not
+found.
 
 Open
 ----
