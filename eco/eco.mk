@@ -10,13 +10,12 @@ ECO_RTL = $(shell python3 eco/design.py --files $(ECO_SRC))
 ECO_ENV = BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) RTL_FILES="$(ECO_RTL)" RTL_INCLUDES=
 
 
-.PHONY: eco-src eco-synth eco-place eco-route eco-repair eco-finish eco-views eco-handoff
+.PHONY: eco-src eco-synth eco-place eco-route eco-finish eco-views eco-handoff
 
 eco-src: $(ECO_STAMP)
 eco-synth: $(ECO_DIR)/synth.v
 eco-place: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/eco_spliced.def
-eco-repair: $(ECO_DIR)/eco.odb
 eco-finish: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/final.png
 
 # The frozen sources, copied and patched
@@ -44,51 +43,44 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_placed.guide 
 		$(BUILD_DIR)/final.odb $(ECO_DIR)/cones.tcl eco/eco.tcl $(BACKEND_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco.log eco/eco.tcl
 
-# the changed nets routed among release 1.0's wires, those far from them held as special wires,
-# then spliced into the placed DEF
-$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed.guide $(ECO_DIR)/reports/eco_reroute_extra.txt &: $(ECO_DIR)/eco_placed.def \
-		$(ECO_DIR)/eco_placed.guide $(ECO_DIR)/reports/eco_reroute.txt eco/route.tcl eco/route_procs.tcl $(STAGE_COMMON)
-	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_route.log eco/route.tcl
-
-$(ECO_DIR)/eco_spliced.def: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_routed_nets.def eco/splice.py
-	python3 eco/splice.py --placed $(ECO_DIR)/eco_placed.def --routed $(ECO_DIR)/eco_routed_nets.def \
-		--nets $(ECO_DIR)/reports/eco_reroute.txt --extra $(ECO_DIR)/reports/eco_reroute_extra.txt --out $@
-
-# Repair rounds: the router's checker on the spliced DEF against release 1.0's final DEF, and the
-# nets of the markers that release 1.0 lacks routed again, round by round, until a check finds
-# none or ECO_REPAIR_ROUNDS have routed. Markers still left go on to sign-off, which judges them.
-# The rounds are off (0) by default: in run 020 the router stopped with DRT-1231 (a pin without
-# access point under held wires) in each of its three first rounds, so the release runs the
-# check alone, which writes the markers of the ECO's own to reports/eco_repair.txt.
-ECO_REPAIR_ROUNDS ?= 0
-ECO_REPAIR_SCRIPTS := eco/repair.tcl eco/route_procs.tcl
-$(ECO_DIR)/reports/eco_repair_check_base.rpt: $(BUILD_DIR)/final.def $(ECO_REPAIR_SCRIPTS) $(STAGE_COMMON)
+# The changed nets routed among release 1.0's wires, those far from them held as special wires,
+# then spliced into the placed DEF, round by round. After each round, the patches that the router
+# put on nets that it did not route again are taken out (eco/patches.py), and the router's checker
+# runs on the result against release 1.0's final DEF (eco/check.tcl). The held nets that the ECO's
+# markers name stay ordinary wires in the next round, which routes everything again from the
+# placed DEF; the rounds end when a check names no new held net or after ECO_ROUTE_ROUNDS. The
+# first round starts from eco/r24.keep, which run 021's third round wrote. Markers still
+# left go on to sign-off, which judges them.
+ECO_ROUTE_ROUNDS ?= 4
+ECO_ROUTE_SCRIPTS := eco/route.tcl eco/route_procs.tcl eco/check.tcl eco/splice.py eco/patches.py eco/def_nets.py eco/r24.keep
+$(ECO_DIR)/reports/eco_check_base.rpt: $(BUILD_DIR)/final.def eco/check.tcl eco/route_procs.tcl $(STAGE_COMMON)
 	mkdir -p $(ECO_DIR)/logs
-	$(ECO_ENV) REPAIR_ROUND=base $(OPENROAD) -log $(ECO_DIR)/logs/eco_repair_base.log eco/repair.tcl
+	$(ECO_ENV) CHECK_DEF=base $(OPENROAD) -log $(ECO_DIR)/logs/eco_check_base.log eco/check.tcl
 
-$(ECO_DIR)/eco_repaired.def: $(ECO_DIR)/eco_spliced.def $(ECO_DIR)/eco_routed.guide \
-		$(ECO_DIR)/reports/eco_repair_check_base.rpt $(ECO_REPAIR_SCRIPTS) eco/splice.py $(STAGE_COMMON)
-	rm -f $(ECO_DIR)/eco_repair_*.def $(ECO_DIR)/eco_repair_*.guide $(ECO_DIR)/reports/eco_repair_[0-9]*
-	cp $(ECO_DIR)/eco_spliced.def $(ECO_DIR)/eco_repair_0.def
-	cp $(ECO_DIR)/eco_routed.guide $(ECO_DIR)/eco_repair_0.guide
-	: > $(ECO_DIR)/reports/eco_repair_none.txt
-	last=0; \
-	for round in $$(seq 1 $$(($(ECO_REPAIR_ROUNDS) + 1))); do \
-		$(ECO_ENV) REPAIR_ROUND=$$round REPAIR_STEP=check $(OPENROAD) \
-			-log $(ECO_DIR)/logs/eco_repair_check_$$round.log eco/repair.tcl; \
-		[ -s $(ECO_DIR)/reports/eco_repair_$$round.seeds ] && [ $$round -le $(ECO_REPAIR_ROUNDS) ] || break; \
-		$(ECO_ENV) REPAIR_ROUND=$$round REPAIR_STEP=route $(OPENROAD) \
-			-log $(ECO_DIR)/logs/eco_repair_$$round.log eco/repair.tcl; \
-		python3 eco/splice.py --placed $(ECO_DIR)/eco_repair_$$last.def \
-			--routed $(ECO_DIR)/eco_repair_routed_$$round.def --nets $(ECO_DIR)/reports/eco_repair_none.txt \
-			--extra $(ECO_DIR)/reports/eco_repair_$$round.nets --out $(ECO_DIR)/eco_repair_$$round.def; \
+$(ECO_DIR)/eco_spliced.def $(ECO_DIR)/reports/eco_check.txt &: $(ECO_DIR)/eco_placed.def $(ECO_DIR)/eco_placed.guide \
+		$(ECO_DIR)/reports/eco_reroute.txt $(ECO_DIR)/reports/eco_check_base.rpt $(ECO_ROUTE_SCRIPTS) $(STAGE_COMMON)
+	rm -f $(ECO_DIR)/reports/eco_keep_*.txt $(ECO_DIR)/reports/eco_check_[0-9]* $(ECO_DIR)/reports/eco_patches_*.txt
+	cp eco/r24.keep $(ECO_DIR)/reports/eco_keep_1.txt
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+		$(ECO_ENV) ECO_KEEP=$(ECO_DIR)/reports/eco_keep_$$round.txt $(OPENROAD) \
+			-log $(ECO_DIR)/logs/eco_route_$$round.log eco/route.tcl; \
+		python3 eco/splice.py --placed $(ECO_DIR)/eco_placed.def --routed $(ECO_DIR)/eco_routed_nets.def \
+			--nets $(ECO_DIR)/reports/eco_reroute.txt --extra $(ECO_DIR)/reports/eco_reroute_extra.txt \
+			--out $(ECO_DIR)/eco_spliced_raw.def; \
+		python3 eco/patches.py --placed $(ECO_DIR)/eco_placed.def --spliced $(ECO_DIR)/eco_spliced_raw.def \
+			--out $(ECO_DIR)/eco_spliced_$$round.def --report $(ECO_DIR)/reports/eco_patches_$$round.txt; \
+		$(ECO_ENV) CHECK_DEF=$(ECO_DIR)/eco_spliced_$$round.def CHECK_TAG=$$round \
+			ECO_KEEP=$(ECO_DIR)/reports/eco_keep_$$round.txt ECO_KEEP_NEXT=$(ECO_DIR)/reports/eco_keep_$$((round + 1)).txt \
+			ECO_ROUTED="$(ECO_DIR)/reports/eco_reroute.txt $(ECO_DIR)/reports/eco_reroute_extra.txt" \
+			$(OPENROAD) -log $(ECO_DIR)/logs/eco_check_$$round.log eco/check.tcl; \
 		last=$$round; \
+		[ -e $(ECO_DIR)/reports/eco_keep_$$((round + 1)).txt ] || break; \
 	done; \
-	cp $(ECO_DIR)/eco_repair_$$last.def $@; \
-	cat $(ECO_DIR)/reports/eco_repair_[0-9]*.txt | grep -v '^marker' > $(ECO_DIR)/reports/eco_repair.txt; \
-	cat $(ECO_DIR)/reports/eco_repair.txt
+	cp $(ECO_DIR)/eco_spliced_$$last.def $(ECO_DIR)/eco_spliced.def; \
+	cp $(ECO_DIR)/reports/eco_check_$$last.txt $(ECO_DIR)/reports/eco_check.txt; \
+	grep -v '^marker' $(ECO_DIR)/reports/eco_check.txt
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_repaired.def eco/load.tcl $(STAGE_COMMON)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_spliced.def eco/load.tcl $(STAGE_COMMON)
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_load.log eco/load.tcl
 
 # finishing and views as for the release, on the ECO's database

@@ -75,8 +75,24 @@ foreach net [$block getNets] {
 set to_route [nets_to_route $block]
 puts "eco: [dict size $extra] of release 1.0's nets over new cells lose their wires; [llength $to_route] nets to route"
 
+# Release 1.0's nets that a previous round's check named at a marker of the ECO's stay ordinary
+# wires, with their guides, wherever they run (ECO_KEEP names the list; see eco/eco.mk).
+set keep {}
+if {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP) ne ""} {
+    set stream [open $::env(ECO_KEEP)]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        set net [find_marker_net $block $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of $::env(ECO_KEEP) is not in the placed DEF"
+        }
+        dict set keep [$net getName] 1
+    }
+    close $stream
+}
+puts "eco: [dict size $keep] of release 1.0's nets named by earlier markers stay ordinary wires"
 eco_global_route
-hold_outside_window $block $to_route $dbu extra
+hold_outside_window $block $to_route $dbu extra $keep
 route_rounds $block {12 20 64} $reports/eco_route_drc.rpt extra
 write_net_list $reports/eco_reroute_extra.txt [dict keys $extra]
 puts "eco: [dict size $extra] of release 1.0's nets routed again or kept as wires in the window"

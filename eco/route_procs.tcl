@@ -1,5 +1,5 @@
-# ECO routing sessions: procedures that the changed nets' route (eco/route.tcl) and the repair
-# rounds after it (eco/repair.tcl) share. Each session reads the kit's LEFs and a DEF.
+# ECO routing sessions: procedures that the changed nets' route (eco/route.tcl) and the router's
+# checker on its result (eco/check.tcl) share. Each session reads the kit's LEFs and a DEF.
 
 # Shapes of a net's wires, each as {via VIA X Y BOTTOM_LAYER_NAME BOX} or {box LAYER LAYER_NAME BOX}
 proc wire_shapes {wire} {
@@ -54,7 +54,7 @@ proc eco_global_route {} {
 # The router's time grows with the area that ordinary wires span: with every net that had a
 # shape in the window ordinary (9,907 nets), the first ECO route's first iteration went eight
 # times slower than with every other net held (3 minutes for its first tenth).
-proc hold_outside_window {block to_route margin extra_var} {
+proc hold_outside_window {block to_route margin extra_var {keep {}}} {
     upvar 1 $extra_var extra
     set dbu [$block getDbUnitsPerMicron]
     set ::bin [expr {$dbu / 2}]
@@ -82,11 +82,14 @@ proc hold_outside_window {block to_route margin extra_var} {
         set wire [$net getWire]
         if {[$net isSpecial] || $wire eq "NULL"} continue
         set items [wire_shapes $wire]
-        set inside 1
-        foreach shape $items {
-            if {![in_window {*}[lindex $shape end]]} {
-                set inside 0
-                break
+        set inside [dict exists $keep [$net getName]]
+        if {!$inside} {
+            set inside 1
+            foreach shape $items {
+                if {![in_window {*}[lindex $shape end]]} {
+                    set inside 0
+                    break
+                }
             }
         }
         if {$inside} {

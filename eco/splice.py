@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from def_nets import nets_section
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True, help="DEF of the ECO database, changed nets unrouted")
 parser.add_argument("--routed", required=True, help="DEF of the routing session")
@@ -12,23 +14,6 @@ parser.add_argument("--nets", required=True, help="the changed nets, one a line"
 parser.add_argument("--extra", help="held nets that the routing session routed again, one a line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-
-
-def nets_section(text, path):
-    match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS\n", text, re.S | re.M)
-    if not match:
-        sys.exit(f"{path}: no NETS section")
-    entries = {}
-    for entry in re.split(r"^(?=\s*- )", match.group(2), flags=re.M):
-        if not entry.strip():
-            continue
-        name = entry.split()[1]
-        if name in entries:
-            sys.exit(f"{path}: net {name} twice")
-        entries[name] = entry
-    if len(entries) != int(match.group(1)):
-        sys.exit(f"{path}: NETS announces {match.group(1)} nets and holds {len(entries)}")
-    return match, entries
 
 
 with open(args.placed) as stream:
@@ -43,8 +28,8 @@ if args.extra:
     with open(args.extra) as stream:
         extra = [line.strip() for line in stream if line.strip()]
 
-placed_match, placed_nets = nets_section(placed, args.placed)
-_, routed_nets = nets_section(routed, args.routed)
+placed_match, placed_nets = nets_section(placed, args.placed, "splice")
+_, routed_nets = nets_section(routed, args.routed, "splice")
 
 
 # DEF names carry escapes that the database's names do not

@@ -149,17 +149,23 @@ stages:
 - `eco/route.tcl` routes the changed nets in a session of their own. Release
   1.0's nets that lie wholly near the changed nets' guides stay ordinary wires
   with their guides, so the router weighs every rule against them and may
-  move them; the others are held as special wires.
-- `eco/splice.py` puts the routed nets into the placed DEF.
-- `eco/repair.tcl` runs the router's own check on that DEF and on release
-  1.0's final DEF; the nets of each marker that release 1.0 does not have
-  lose their wires and are routed again, with the nets that lie wholly near
-  them as ordinary wires, and are spliced in. Rounds go on until a check
-  finds no such marker or four rounds have routed. The bare check also
-  reports markers at its tiles' edges that are not real (606 on release
-  1.0's layout, which sign-off passes), so only the difference counts.
-- `eco/load.tcl` loads the repaired DEF; release 1.0's finishing and view
-  scripts then run on it.
+  move them; so do the nets of a keep list, wherever they run; the others are
+  held as special wires, against which the router weighs no corner spacing.
+- `eco/splice.py` puts the routed nets into the placed DEF, and
+  `eco/patches.py` gives release 1.0's routing back to each net that the
+  session did not route again but only patched (the router answers markers
+  of its own on release 1.0's wires read from a DEF with patches, and these
+  stood at corner spacing to held wires).
+- `eco/check.tcl` runs the router's own check on that DEF and on release
+  1.0's final DEF; a marker that release 1.0 lacks is the ECO's. The held
+  nets that such markers name join the keep list, and the next round routes
+  again from the placed DEF, until a check names no new held net or four
+  rounds have routed. The first round's keep list is `eco/r24.keep`, which
+  the check of run 021's third round wrote. The bare check also reports markers at
+  the edges of its tiles that are not real (606 on release 1.0's layout,
+  which sign-off passes), so only the difference counts.
+- `eco/load.tcl` loads the last round's DEF; release 1.0's finishing and
+  view scripts then run on it.
 
 `signoff/xde_eco.toml` signs it off with the locked limits, a `[frozen]`
 table that starts from release 1.0's final database (ports, pins, pin order,
@@ -217,7 +223,7 @@ views, and `make hold-classes` counts the clock stage's hold buffers by
 endpoint class. `make handoff` collects the views for chip integration in
 `build/xde/handoff` with a manifest (integration notes, section Hand-off
 views). `make eco-src`, `make eco-synth`, `make eco-place`, `make
-eco-route`, `make eco-repair`, `make eco-finish` and `make eco-views` build release 1.1 in
+eco-route`, `make eco-finish` and `make eco-views` build release 1.1 in
 `build/eco` from release 1.0's final database, `make eco-checks` runs the
 project's own checks on it, and `make eco-handoff` collects its views.
 `make signoff` rebuilds all of it from a clean checkout, both releases, runs
