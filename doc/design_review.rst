@@ -282,7 +282,8 @@ result or a lost live cell.
        near column 2,009 before the fill. Model tests in ``test_tail_fill.py``
        compare the fill with a run without it and with the whole matrix.
        Closed; the function record is run 017, and the sign-off of the ECO's
-       layout is runs 019 and 020.
+       layout is run 021 (``SIGNOFF PASS xde-eco``; runs 019 and 020 had
+       left routing and DRC open).
    * - R25
      - Review of the R24 fix. The model tests still held release 1.0's
        counts for the flat-gap seed (3 of 89 failed).

@@ -237,15 +237,14 @@ changes no port, pin, pin order, outline, supply or clock port, and no result
 field; only the extension cycles of seeds whose stream reaches column 2,048
 early are shorter. Inside, it adds 154 cells (4 of them registers, on
 existing clock leaves, and 20 hold buffers) and removes 19, and one register
-moves from a clock gate's branch to the ungated tree (run 019). The four new
+moves from a clock gate's branch to the ungated tree (runs 019 and 021). The four new
 registers are scan flops, each on the chain of the register whose clock leaf
 it shares, just ahead of it, so the eight chains hold 8,749 flops instead
-of 8,745 (8,749 in release 1.1, run 019); the chain file of the views lists them. Its views come from ``make eco-handoff``, into
+of 8,745 (8,749 in release 1.1, run 021); the chain file of the views lists them. Its views come from ``make eco-handoff``, into
 ``build/eco/handoff``, with the sign-off report of ``signoff/xde_eco.toml``;
 the manifest names the ECO's patch and its checksum. Its timing figures, from
-run 019 (run 020 rebuilt the same database and gave the same figures):
-setup +6.1 ps at SS and hold +0.9 ps at FF, extracted (release 1.0: +6.8
-and +1.0).
+run 021, whose sign-off run printed ``SIGNOFF PASS xde-eco``: setup +6.3 ps
+at SS and hold +0.9 ps at FF, extracted (release 1.0: +6.8 and +1.0).
 
 ``make handoff`` was last run on the database of run 016, the release run of
 1.0, in the clone that made it (commit 9da61d5): it passed the comparison

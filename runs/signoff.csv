@@ -28,10 +28,10 @@ xde-eco,die_area_um2,30943.4
 xde-eco,eco_cells_changed,173
 xde-eco,excepted_endpoints,0
 xde-eco,exceptions,1
-xde-eco,hold_slack_ns,0.000855
+xde-eco,hold_slack_ns,0.000868
 xde-eco,period_ns,1.25
 xde-eco,power_mw,70.0577
-xde-eco,setup_slack_ns,0.006126
+xde-eco,setup_slack_ns,0.006254
 xde-eco,synth_cells,50928
 xde-eco,timed_endpoints,46517
-xde-eco,wire_length_um,442977
+xde-eco,wire_length_um,442986

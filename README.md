@@ -10,9 +10,8 @@ memories. Release 1.0 is signed off: the release `make signoff` from an
 empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`, and
 run 018 rebuilt it from empty with the same figures. Release 1.1 fixes
 finding R24 of the design review record as a functional ECO on release 1.0's
-database; runs 019 and 020 built it, and its sign-off runs passed every
-check but routing and DRC, on the ECO's new wires (section Release 1.1;
-runs 019 and 020).
+database and is signed off too: run 021's sign-off run of the ECO's layout
+printed `SIGNOFF PASS xde-eco` (section Release 1.1; runs 019 to 021).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -21,8 +20,8 @@ Routed and filled database of run 016, drawn by `scripts/layout_png.py`
 memories under the west part of the north pins, PEs and the max tree in the
 middle (blue memories, orange flops, red clock gates, green buffers, grey
 logic).
-Release 1.1's database (run 019) is drawn the same way in
-`doc/layout_eco.png`.
+Release 1.1's database (run 021; the same picture as run 019's) is drawn the
+same way in `doc/layout_eco.png`.
 
 ## RTL freeze
 
@@ -42,26 +41,27 @@ empty build folder in a fresh clone at commit 9da61d5 (`signoff run
 signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
 gate-level simulation and equivalence are on the same GDS and netlist as the
 timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
-same figures (`record` passed on all 19). Release 1.1's come from run 019's `make signoff` at commit 6e9fc92
-(`signoff run signoff/xde_eco.toml --record` on the ECO's database), and
-run 020's release run at commit 97f740e gave the same figures.
-Records: runs/016, runs/018, runs/019 and runs/020.
+same figures (`record` passed on all 19). Release 1.1's come from run 021:
+`make eco-build THREADS=8` at commit 86372c3 in run 020's release clone and
+then `signoff run signoff/xde_eco.toml --record` at commit 9544e99 on the
+ECO's database.
+Records: runs/016, runs/018, runs/020 and runs/021.
 
-| Target | Specification | Release 1.0 (run 016) | Release 1.1 (runs 019 and 020) |
+| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 021) |
 |---|---|---|---|
-| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +6.1 ps at SS |
-| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.9 ps at FF, +11.8 ps at TT, +23.3 ps at SS |
+| Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +6.3 ps at SS |
+| Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.9 ps at FF, +11.8 ps at TT, +23.2 ps at SS |
 | Throughput | 0.875 cells per cycle per PE | 0.905 (21.72 cells per cycle at 24 PEs), mean band 504 bases | the same |
 | Cycle counts | equal to the model's | equal on 30 regression, 5 directed and 3 workload seeds, on the RTL and on both netlists (gatesim, 22 of 22) | equal on those and the 3 R24 seeds (gatesim, 24 of 24); the R24 example 14,413 cycles (1.0: 353,391) |
 | Placed cells | about 50,000 | 46,695 logic cells in synthesis (50,966 with buffers); 56,581 placed after the clock tree, hold buffers and routing repair | 56,716 placed: 154 added, 19 removed (goal: at most 392; 173) |
 | Outline | 222.534 x 139.050 um at RTL freeze (at most 30,944 um2) | 30,943 um2, kept fixed | the same, frozen |
 | Utilization | 54% at RTL freeze | 57.1% routed (8,254 um2 of cells and 8,427 um2 of memories in a 29,400 um2 core) | 57.2% (8,267 um2 of cells) |
 | Static IR drop | at most 2% per rail | VDD 1.02%, VSS 1.33% at 70.0 mW (workload activity; each memory at its Liberty power plus 2.5 mW) | 1.33% at 70.1 mW |
-| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins | 41.4 ps |
+| Clock-pin slew | at most 60 ps at TT | 40.5 ps at the worst of 8,745 register clock pins | 41.8 ps |
 | Slew at other pins | Liberty's limits | 271.3 ps at the worst pin at SS, 253.2 ps at TT, 261.6 ps at FF (limit 320 ps); capacitance at most 17.7 fF against 23.0 | within the limits (electrical passes) |
 | SLVT share | at most 25% of cells | none | none |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | **fail** (7 corner-to-corner markers), pass |
-| Routing | signals on M1 to M7, clean | no wire above M7 (397 um on M7), 0 violations | **fail**: 39 corner-spacing markers on the ECO's wires |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | pass (0 markers in the deck's 65 windows), pass |
+| Routing | signals on M1 to M7, clean | no wire above M7 (397 um on M7), 0 violations | no wire above M7 (396 um on M7), 0 violations |
 | Coverage | 90% lines and branches | 100% lines, 98.97% branches | 100% lines, 98.99% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control (the four survivors are in the testbench README) | 30 of 30, 16 of 20 control, the same four survivors |
 
@@ -175,27 +175,30 @@ named), and its own goals: the R24 seed's cycle count in the testbench equal
 to the patched model's, and at most 392 cells added and removed, twice the
 196 of the patched synthesis's cones.
 
-What the ECO changed (run 019, release run at commit 6e9fc92): 154 cells
-added (the cones' gates, 4 scan registers on their siblings' chains, 20 hold
-buffers), 19 removed, none resized or moved; 726 nets rerouted; nothing at
-the ports, pins, outline, placement of unchanged cells or clock tree (frozen
-passed 7 of 7). Extracted, setup is +6.1 ps at SS (release 1.0: +6.8) and
-hold +0.9 ps at FF (+1.0). The scan chains hold 8,749 flops.
+What the ECO changed (run 021): 154 cells added (the cones' gates, 4 scan
+registers on their siblings' chains, 20 hold buffers), 19 removed, none
+resized or moved; 555 nets rerouted; nothing at the ports, pins, outline,
+placement of unchanged cells or clock tree (frozen passed 7 of 7).
+Extracted, setup is +6.3 ps at SS (release 1.0: +6.8) and hold +0.9 ps at
+FF (+1.0). The scan chains hold 8,749 flops.
 
-Run 019's `make signoff THREADS=8 ECO_SIGNOFF_FLAGS=--record` printed
-`SIGNOFF PASS xde` (record 19 of 19) and `SIGNOFF FAIL xde-eco (not signed
-off): 27 passed; failed: routing, drc`. The ECO's routing breaks corner
-spacing at 39 places (M2 3, M3 35, M4 1) and the deck finds 7 corner-to-corner
-markers, each between a net that the ECO's router changed and one that it
-held (signoff/pending). Run 020 ran the same steps, the ECO's at commit
-97f740e, in separate make invocations in one clone (release 1.0's views,
-its checks and sign-off run, the ECO to its loaded database, `make
-eco-build`, the ECO's `signoff run --record`) and got the same: `SIGNOFF PASS xde` (record 19 of
-19), and for xde-eco 27 passed with routing and drc open as listed, with
-byte-identical layout pictures and unchanged recorded figures. Its attempts
-to route the markers' nets again in repair rounds stopped with DRT-1231
-(runs/020). There is no release 1.1 hand-off: `make eco-handoff` was not
-run, since its layout is not signed off.
+Run 021 (in run 020's release clone, where release 1.0 was rebuilt as run
+016 and printed `SIGNOFF PASS xde`, record 19 of 19) ran `make eco-build
+THREADS=8` at commit 86372c3, whose route rounds ended after two, and then
+`signoff run signoff/xde_eco.toml --record`, which printed
+
+    SIGNOFF PASS xde-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+after signoff/pending was emptied (commit 9544e99; the run before it found
+nothing under its two rows). Routing has 0 violations and the deck 0 markers
+in the 65 of 322 windows it ran. These were the ECO's steps of `make
+signoff` as separate invocations, not one `make signoff` from an empty
+build folder. Runs 019 and 020 had left 39 corner-spacing markers and 7
+deck markers between the ECO's routed nets and held ones; run 021 traced
+28 of the router checker's 40 corner-spacing markers to patches on nets
+that the routing session had not routed again, and the rest to held wires,
+against which the router weighs no corner spacing (runs/021). Release 1.1's hand-off is `make eco-handoff`
+(HANDOFF-README).
 
 ## Building and testing
 
@@ -280,19 +283,12 @@ Open, each with its figure and cause:
   (its second rebuild) and 020 built the same database (layout
   picture byte-identical to run 016's). Whether the other database would
   pass sign-off is not known.
-- Release 1.1's routing and DRC (signoff/pending, runs 019 and 020): 39
-  corner-spacing markers and 7 deck markers between the ECO's routed nets
-  and held ones. The router's own check, which make now runs on the ECO's
-  DEF against release 1.0's (`build/eco/reports/eco_repair.txt`), finds 40
-  corner-spacing markers (sign-off: 39) and 13 others that release 1.0
-  lacks, on 82 nets. Routing those nets again in rounds
-  (`ECO_REPAIR_ROUNDS`, off by default) stopped with DRT-1231 in all three
-  attempts that routed (a fourth would have routed 31,103 nets): the
-  router rips up ordinary wires next to its markers and then finds their
-  pins without access point under held wires on M2 and M3 (run 020). A next
-  attempt would hold no wires near the markers' nets, at the router's cost
-  in time and memory, or route them in the placed database, where the
-  router crashed once as it wrote its access points (run 019).
+- Release 1.1's route rounds (runs/021): the router's own checker still
+  reports 22 markers of the ECO's at the edges of its tiles
+  (`build/eco/reports/eco_check.txt`), which sign-off's routing check and
+  deck did not find; the deck ran on 65 of 322 windows, as for release 1.0.
+  The rounds follow the router's order of work, so a rebuild at another
+  thread count routes differently and may need more than four rounds.
 - Hold buffers: the clock stage still inserts about 5,100 (5,137 in run 014,
   and 472 more at global route; runs/012 counts them by class). The
   remaining classes rest on the interface's minimum input delay of 0, the
