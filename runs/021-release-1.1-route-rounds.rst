@@ -179,7 +179,24 @@ ECO's sign-off run), as separate invocations in one clone; release 1.0's
 part is run 020's, in the same clone, on the same database. A single ``make
 signoff`` from an empty build folder was not run for release 1.1.
 
-HANDOFF-PLACEHOLDER
+Hand-off
+--------
+
+Then, in the same clone, ``make eco-handoff THREADS=8`` (03:35 to 03:47): the
+project's SDC and the hand-off SDC gave the same 36 worst slacks
+(``handoff_sdc: PASS, 36 worst slacks equal``), and it collected 13 files in
+``build/eco/handoff``:
+
+.. code-block:: text
+
+   handoff: 13 files in build/eco/handoff, commit 9544e99 (dirty), ECO eco/r24.patch, SIGNOFF PASS xde-eco
+
+Its MANIFEST.json carries the sign-off run's verdict line and date
+(2026-12-23T03:33:17+00:00), the ECO's patch ``eco/r24.patch`` (sha256
+d13e2089...43408d8), its start (release 1.0's final database) and figures
+(154 cells added, 19 removed, 555 nets rerouted), and the work tree's one
+change, runs/signoff.csv as the run wrote it (committed with this record).
+The views are not committed.
 
 What stays open
 ---------------

@@ -197,8 +197,10 @@ build folder. Runs 019 and 020 had left 39 corner-spacing markers and 7
 deck markers between the ECO's routed nets and held ones; run 021 traced
 28 of the router checker's 40 corner-spacing markers to patches on nets
 that the routing session had not routed again, and the rest to held wires,
-against which the router weighs no corner spacing (runs/021). Release 1.1's hand-off is `make eco-handoff`
-(HANDOFF-README).
+against which the router weighs no corner spacing (runs/021). Release 1.1's hand-off is `make eco-handoff`;
+run 021 ran it on that database (36 worst slacks equal between the project's
+and the hand-off SDC, 13 files, a manifest with `SIGNOFF PASS xde-eco`,
+commit 9544e99 and the ECO's patch `eco/r24.patch` with its checksum).
 
 ## Building and testing
 
