@@ -151,7 +151,8 @@ signed off, ``SIGNOFF PASS xde``, record 19 of 19), updated to commit
   --record``, 02:17 to 02:54: 27 passed, and routing and drc failed only on
   ``nothing fails under the pending row ...: remove the row``. The routing
   check found 0 violations and the deck 0 markers. Commit 9544e99 emptied
-  signoff/pending, and the same command ran again, 02:58 to 03:34:
+  signoff/pending (commit b040332 then removed the empty file, as release
+  1.0 has none), and the same command ran again, 02:58 to 03:34:
 
   .. code-block:: text
 
