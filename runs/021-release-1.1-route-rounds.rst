@@ -1,5 +1,5 @@
 Run 021: release 1.1's routing in rounds, with the markers' held nets kept as ordinary wires
-==========================================================================================
+============================================================================================
 
 Runs 019 and 020 left release 1.1 with two sign-off misses, routing (39
 corner-spacing markers) and drc (7 corner-to-corner markers), each between a
@@ -174,6 +174,39 @@ of 7. ``--record`` wrote runs/signoff.csv (setup, hold and wire length
 changed from run 019's record). The first run printed the same figures line.
 The layout picture is byte-identical to run 019's (doc/layout_eco.png; it
 draws no wires).
+
+The ECO's delta against release 1.0 (run 020's sign-off run of its
+rebuild, the same database as run 016):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (run 021)
+   * - setup, func, SS / FF
+     - +6.779 / +392.04 ps
+     - +6.254 / +392.33 ps
+   * - hold, func, SS / FF
+     - +22.736 / +1.043 ps
+     - +23.232 / +0.868 ps
+   * - R24 example at 24 PEs
+     - 353,391 cycles
+     - 14,413 cycles
+   * - workload throughput
+     - 0.9052 cells per cycle per PE
+     - 0.9052 (0.90517)
+   * - placed cells
+     - 56,581
+     - 56,716 (154 added, 19 removed, 0 resized, 0 moved)
+   * - nets rerouted
+     - not applicable
+     - 555
+
+Shift mode gives the same hold slacks. The ECO's stages at 8 threads in this
+run: the route rounds 25 and 24 minutes with checks of 3 to 4 minutes each,
+the whole ``make eco-build`` 71 minutes (the placement stage was run 020's:
+8 minutes there).
 
 These are the ECO's steps of ``make signoff`` (``make eco-build`` and the
 ECO's sign-off run), as separate invocations in one clone; release 1.0's
