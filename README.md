@@ -285,6 +285,11 @@ Open, each with its figure and cause:
   (its second rebuild) and 020 built the same database (layout
   picture byte-identical to run 016's). Whether the other database would
   pass sign-off is not known.
+- One `make signoff` from an empty build folder for both releases: not run
+  since the route rounds went in. Release 1.0's sign-off pass is run 020's
+  and release 1.1's is run 021's, each from separate make invocations in one
+  clone on the same release 1.0 database. Such a run takes about 5 hours at
+  8 threads (run 018: 5 h 20 min, before the route rounds).
 - Release 1.1's route rounds (runs/021): the router's own checker still
   reports 22 markers of the ECO's at the edges of its tiles
   (`build/eco/reports/eco_check.txt`), which sign-off's routing check and
