@@ -232,6 +232,13 @@ d13e2089...43408d8), its start (release 1.0's final database) and figures
 change, runs/signoff.csv as the run wrote it (committed with this record).
 The views are not committed.
 
+CI rehearsals
+-------------
+
+``.ci/run`` in a fresh clone with an empty HOME: commit 9544e99 passed in
+17 min 20 s, and commit 1be6200 (signoff/pending removed) in 17 min 27 s.
+The later commits change only this record and the README.
+
 What stays open
 ---------------
 
