@@ -20,3 +20,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019,R24 ECO (release 1.1),make signoff (release run of 1.0 and 1.1 at 6e9fc92),6.1,0.0,0.9,0,7,16694,56716,"1.0 rebuilt from empty as run 016 (SIGNOFF PASS xde, record 19/19); ECO: 154 cells added, 19 removed, 726 nets rerouted, 4 new scan flops on chains; xde-eco FAIL routing (39 corner-spacing) and drc (7), pending"
 020,R24 ECO (release 1.1),release 1.0 rebuild and ECO repair rounds; release steps at c5231e8 (1.0) and 97f740e (ECO),6.1,0.0,0.9,0,7,16694,56716,"1.0 rebuilt as run 016 after the clock stage mirrored 19437 once (8 clock-stage runs: 19436 x5, 19437 x3); SIGNOFF PASS xde (record 19/19); ECO as run 019; repair rounds stopped with DRT-1231 (3 of 4 attempts), off by default; xde-eco routing 39 and drc 7 stay pending"
 021,R24 ECO (release 1.1),ECO route rounds and sign-off (make eco-build at 86372c3; signoff run at 9544e99),6.3,0.0,0.9,0,0,16694,56716,"route rounds keep the held nets named by the ECO's markers as ordinary wires and give patched-only nets release 1.0's routing back; 2 rounds, 555 nets rerouted; SIGNOFF PASS xde-eco (29 passed, routing 0 violations, drc 0 markers in 65 of 322 windows); signoff/pending empty"
+022,R24 ECO (release 1.1),make signoff from empty for both releases (commit dc455ee),6.3,0.0,0.9,0,0,16694,56716,"one make signoff in a fresh clone, empty build folder, 8 threads, 3 h 59 min; 1.0 rebuilt as run 016 (placement mirrored 15955, clock stage 19436; SIGNOFF PASS xde, record 19/19); ECO as run 021 (2 route rounds, 555 nets rerouted; SIGNOFF PASS xde-eco, 29 passed; runs/signoff.csv unchanged)"

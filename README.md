@@ -11,7 +11,10 @@ empty build folder (run 016, commit 9da61d5) printed `SIGNOFF PASS xde`, and
 run 018 rebuilt it from empty with the same figures. Release 1.1 fixes
 finding R24 of the design review record as a functional ECO on release 1.0's
 database and is signed off too: run 021's sign-off run of the ECO's layout
-printed `SIGNOFF PASS xde-eco` (section Release 1.1; runs 019 to 021).
+printed `SIGNOFF PASS xde-eco` (section Release 1.1; runs 019 to 021). Run
+022 ran one `make signoff` from an empty build folder at commit dc455ee,
+which rebuilt release 1.0 as run 016 and release 1.1 as run 021 and printed
+`SIGNOFF PASS xde` and `SIGNOFF PASS xde-eco` (3 h 59 min at 8 threads).
 
 ![Routed layout](doc/layout_final.png)
 
@@ -44,8 +47,10 @@ timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
 same figures (`record` passed on all 19). Release 1.1's come from run 021:
 `make eco-build THREADS=8` at commit 86372c3 in run 020's release clone and
 then `signoff run signoff/xde_eco.toml --record` at commit 9544e99 on the
-ECO's database.
-Records: runs/016, runs/018, runs/020 and runs/021.
+ECO's database. Run 022's `make signoff` from empty at commit dc455ee gave
+the same figures for both releases (release 1.0's `record` passed on all 19,
+and release 1.1's run wrote runs/signoff.csv unchanged).
+Records: runs/016, runs/018, runs/020, runs/021 and runs/022.
 
 | Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 021) |
 |---|---|---|---|
@@ -109,9 +114,12 @@ against 15,954). That step does not give the same count in every process
 environment, even with an empty HOME (run 018 lists four builds, two each
 way), and what decides it was not found. Run 019's rebuild mirrored 15,954
 at placement and then 19,437 at the clock stage (run 016: 19,436), and parted
-from run 016 there. A rebuild of release 1.0 should find `Mirrored 15954
-instances` in build/xde/logs/place.log and `Mirrored 19436 instances` in
-build/xde/logs/cts.log before it goes on to the hours of routing.
+from run 016 there. Run 022's rebuild mirrored 15,955 at placement and
+19,436 at the clock stage, and built run 016's database (the same final DEF
+as run 020's rebuild, byte for byte): the clock stage's detailed placement
+evened out the placement's difference (0.1 um of HPWL). A rebuild of release
+1.0 should find `Mirrored 19436 instances` in build/xde/logs/cts.log before
+it goes on to the hours of routing.
 
 `make -j6 handoff THREADS=1` then ran in the same clone on run 016's
 database (3 minutes): the project's SDC and the hand-off SDC gave the same
@@ -238,9 +246,10 @@ and ends with the ECO's; with `SIGNOFF_FLAGS=--record` those runs also write
 `runs/signoff.csv`, and `ECO_SIGNOFF_FLAGS=--record` makes only the ECO's
 run write it while release 1.0's is compared with its record. Its
 placement does not repeat in every process environment (section Release
-1.0). It runs outside CI; at 8
-threads its stages took about 5 h 20 min in run 018 (3 h 17 min to
-release 1.0's views).
+1.0). It runs outside CI; at 8 threads, in run 022, it took 3 h 59 min from
+an empty build folder (2 h 18 min to release 1.0's views). Its largest
+process is the router's check in the ECO's route rounds (32.5 GB), beside
+release 1.0's sign-off run; the machine has 47 GB.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
@@ -282,14 +291,9 @@ Open, each with its figure and cause:
   randomisation on and off, and one more environment variable turned a
   clone's 19,437 into 19,436; so the count follows the process's environment
   and paths, and which of them decides was not found. Runs 016, 018, 019
-  (its second rebuild) and 020 built the same database (layout
-  picture byte-identical to run 016's). Whether the other database would
-  pass sign-off is not known.
-- One `make signoff` from an empty build folder for both releases: not run
-  since the route rounds went in. Release 1.0's sign-off pass is run 020's
-  and release 1.1's is run 021's, each from separate make invocations in one
-  clone on the same release 1.0 database. Such a run takes about 5 hours at
-  8 threads (run 018: 5 h 20 min, before the route rounds).
+  (its second rebuild), 020 and 022 built the same database (layout
+  picture byte-identical to run 016's); run 022 did so after 15,955 at
+  placement. Whether the other database would pass sign-off is not known.
 - Release 1.1's route rounds (runs/021): the router's own checker still
   reports 22 markers of the ECO's at the edges of its tiles
   (`build/eco/reports/eco_check.txt`), which sign-off's routing check and
@@ -303,7 +307,7 @@ Open, each with its figure and cause:
 - The PE is about 1,670 cells, not the planned 1,100, so 24 PEs (the lowest
   accepted count) already give about 47,000 logic cells before clock-tree
   and hold buffers.
-- Hold at FF is +1.0 ps in release 1.0 and +0.8 ps in release 1.1, in both
+- Hold at FF is +1.0 ps in release 1.0 and +0.9 ps in release 1.1, in both
   modes. The worst path is a scan link between two read registers of the
   slice memories (QN to SI, under different clock gates), which the
   functional mode times too. The ECO stage swaps data cells to RVT below 3
