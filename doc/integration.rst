@@ -246,8 +246,11 @@ the manifest names the ECO's patch and its checksum. Its timing figures, from
 run 021, whose sign-off run printed ``SIGNOFF PASS xde-eco``: setup +6.3 ps
 at SS and hold +0.9 ps at FF, extracted (release 1.0: +6.8 and +1.0).
 
-``make handoff`` was last run on the database of run 016, the release run of
-1.0, in the clone that made it (commit 9da61d5): it passed the comparison
-(36 worst slacks equal) and collected the 13 files above, with a manifest
-that carries the run's ``SIGNOFF PASS`` line. The manifest notes one change
-in the work tree, runs/signoff.csv, which the sign-off run writes.
+``make handoff`` and ``make eco-handoff`` were last run in run 022, after
+that run's ``make signoff`` from an empty build folder at commit dc455ee,
+in the same clone: each passed the comparison (36 worst slacks equal) and
+collected its 13 files, with a manifest that carries the sign-off run's
+``SIGNOFF PASS`` line (``xde`` and ``xde-eco``), commit dc455ee and a clean
+work tree; release 1.1's names ``eco/r24.patch`` and its checksum. Before
+that, ``make handoff`` ran on run 016's database in the clone that made it
+(commit 9da61d5), with the same comparison result.

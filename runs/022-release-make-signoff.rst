@@ -135,6 +135,26 @@ cycle per PE; goals 7 of 7 (eco_cells_changed 173, at most 392).
 So both releases sign off from one ``make signoff`` in a fresh clone and an
 empty build folder, at commit dc455ee.
 
+Hand-off
+--------
+
+Then, in the same clone and environment, ``make handoff THREADS=8 && make
+eco-handoff THREADS=8`` (08:36 to 08:50):
+
+.. code-block:: text
+
+   handoff_sdc: PASS, 36 worst slacks equal
+   handoff: 13 files in build/xde/handoff, commit dc455ee, SIGNOFF PASS xde
+   handoff_sdc: PASS, 36 worst slacks equal
+   handoff: 13 files in build/eco/handoff, commit dc455ee, ECO eco/r24.patch, SIGNOFF PASS xde-eco
+
+Both manifests name commit dc455ee with a clean work tree (no changed
+file) and the sign-off run's verdict line and date (07:42:14 for release
+1.0, 08:33:01 for release 1.1); release 1.1's also names ``eco/r24.patch``
+(sha256 d13e2089...43408d8), its start (release 1.0's final database) and
+its figures (154 cells added, 19 removed, 555 nets rerouted). The views are
+not committed.
+
 What stays open
 ---------------
 

@@ -209,6 +209,11 @@ against which the router weighs no corner spacing (runs/021). Release 1.1's hand
 run 021 ran it on that database (36 worst slacks equal between the project's
 and the hand-off SDC, 13 files, a manifest with `SIGNOFF PASS xde-eco`,
 commit 9544e99 and the ECO's patch `eco/r24.patch` with its checksum).
+Run 022 then ran `make signoff` from an empty build folder at commit dc455ee,
+which rebuilt both releases with run 016's and run 021's figures and printed
+`SIGNOFF PASS xde` and `SIGNOFF PASS xde-eco`, and `make handoff` and `make
+eco-handoff` after it in the same clone (36 worst slacks equal in each;
+manifests with commit dc455ee and a clean work tree).
 
 ## Building and testing
 
