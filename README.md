@@ -44,15 +44,16 @@ empty build folder in a fresh clone at commit 9da61d5 (`signoff run
 signoff/xde.toml --record`, both modes, SS, TT and FF), so DRC, LVS,
 gate-level simulation and equivalence are on the same GDS and netlist as the
 timing; run 018 rebuilt it at commit 958565e and its sign-off run gave the
-same figures (`record` passed on all 19). Release 1.1's come from run 021:
-`make eco-build THREADS=8` at commit 86372c3 in run 020's release clone and
-then `signoff run signoff/xde_eco.toml --record` at commit 9544e99 on the
-ECO's database. Run 022's `make signoff` from empty at commit dc455ee gave
-the same figures for both releases (release 1.0's `record` passed on all 19,
-and release 1.1's run wrote runs/signoff.csv unchanged).
+same figures (`record` passed on all 19). Release 1.1's come from its
+release run, run 022: `make signoff THREADS=8 ECO_SIGNOFF_FLAGS=--record`
+from an empty build folder in a fresh clone at commit dc455ee, which rebuilt
+release 1.0 (its `record` passed on all 19) and then the ECO, whose
+`signoff run signoff/xde_eco.toml --record` wrote runs/signoff.csv
+unchanged from run 021's figures (`make eco-build` at commit 86372c3 and the
+sign-off run at commit 9544e99, in run 020's release clone).
 Records: runs/016, runs/018, runs/020, runs/021 and runs/022.
 
-| Target | Specification | Release 1.0 (run 016) | Release 1.1 (run 021) |
+| Target | Specification | Release 1.0 (run 016, commit 9da61d5; run 022 the same) | Release 1.1 (run 022, commit dc455ee; run 021 the same) |
 |---|---|---|---|
 | Clock | 1.25 ns core, 2.5 ns control | setup slack +6.8 ps at SS, extracted, propagated clocks, 5% OCV, 40 ps uncertainty | +6.3 ps at SS |
 | Hold | no negative slack in any mode or corner | +1.0 ps at FF, +12.1 ps at TT and +22.7 ps at SS, both modes | +0.9 ps at FF, +11.8 ps at TT, +23.2 ps at SS |
