@@ -155,6 +155,13 @@ file) and the sign-off run's verdict line and date (07:42:14 for release
 its figures (154 cells added, 19 removed, 555 nets rerouted). The views are
 not committed.
 
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of commit 0344514 with an empty HOME passed in
+11 min 13 s (the machine otherwise idle). The later commits change only the
+README and this record.
+
 What stays open
 ---------------
 
