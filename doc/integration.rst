@@ -70,7 +70,7 @@ reset, because the core copies the committed parameter set in every idle
 cycle and would otherwise start extending with an unknown set.
 
 Once both domains are running, either reset can be applied alone at any
-time:
+time, for as little as one cycle of its clock:
 
 - ``ctl_rst_n`` alone returns the staged and committed parameter sets to their
   reset values and drops any AXI4-Lite transaction in progress. The core

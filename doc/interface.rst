@@ -104,13 +104,22 @@ next seed loads into the other. A seed is extended once all 129 of its beats
 are accepted and written, in the order in which the seeds arrived.
 
 Each window beat is written into its memory at 64 bits a cycle, so the block
-accepts at most one reference beat and one query beat every four cycles. At
-full rate one seed takes 257 cycles of the stream: the record beat and 256
+accepts at most one reference beat and one query beat every four cycles. The
+record and the reference beats share one beat buffer, and the query beats have
+another. A buffer takes a beat four or more cycles after its previous window
+beat, and the first reference beat may follow its record in the next cycle. A
+record also needs a free bank. Outside a core reset (section Resets), each
+beat is accepted at the first edge at which it is offered and these rules
+allow it.
+
+At full rate one seed takes 257 cycles of the stream: the record beat and 256
 cycles for the window beats. A seed offered without gaps into a free bank is
-taken at exactly that rate, whether or not the other bank is extending.
-Reference beat ``k`` is then accepted ``4k + 1`` cycles after the record beat,
-query beat ``k`` one cycle later, and the next record beat 257 cycles after
-this one.
+taken at exactly that rate, whether or not the other bank is extending, unless
+its record beat is accepted in the cycle right after the previous seed's last
+beat. Reference beat ``k`` of such a seed is accepted ``4k + 1`` cycles after
+its record beat, query beat ``k`` one cycle later (``4k + 3`` cycles after the
+record beat in the exception), and the next record beat 257 cycles after this
+one.
 
 A bank is freed when its seed's result is loaded into the result register.
 Only a record beat ever waits for a bank. While both banks are taken, the next
@@ -203,14 +212,16 @@ to 4) is the signed score of that pair, in bits ``[8b+7:8b]`` of register
 match of two of A, C, G and T as +2, a mismatch of two of them as -3, and any
 pair with N as -1.
 
-STATUS bits:
+STATUS bits, with ``S`` and ``R`` the cycles of the specification, section
+Cycle timing:
 
 =====  ==========================================================
 Bit    Meaning
 =====  ==========================================================
 0      core domain in reset or starting up
-1      an extension is running
-2      a loaded seed is waiting to be extended
+1      an extension is running (cycles ``S + 1`` to ``R``)
+2      a loaded seed is waiting to be extended (from the first cycle in
+       which its bank is fully loaded to its cycle ``S``)
 3      the output register holds a result (res_valid)
 =====  ==========================================================
 
@@ -247,6 +258,12 @@ The write channel takes one write at a time: ``axil_awready`` and
 ``axil_wvalid`` are high, and the response follows on the B channel. The read
 channel takes one read at a time, independently of writes.
 
+Outside a control reset, a channel raises its ready at the first ctl_clk edge
+that samples its request (both valids, for a write) while no response of that
+channel is waiting or the waiting one is taken at that edge. The request is
+accepted at the next edge, and ``axil_bvalid`` or ``axil_rvalid`` rises at
+that accepting edge.
+
 A read returns the register as it stood just before the ctl_clk edge that
 accepts it. Whatever changes at that edge is seen by later reads only, be it a
 write or a commit accepted at the same edge, a counter step or a change of
@@ -280,7 +297,8 @@ reset, and a result or a response can still be taken there.
 Core reset alone (``core_rst_n`` low):
 
 - ``seed_ready`` is low at every edge from ``E+1`` to ``H+2`` and high at
-  ``H+3``, once the core has taken the committed set. A beat offered in the
+  ``H+3``, once the core has taken the committed set. This also holds at
+  power-up, with both resets released together. A beat offered in the
   first cycles after the reset is held back, not lost.
 - The window banks are emptied. Every seed being loaded or extended and every
   result not transferred by ``E+1`` is dropped, and ``res_valid`` is low from

@@ -145,7 +145,7 @@ PE 0 takes the flag of the row above from the previous bottom row:
   which the previous strip's last PE raised its flag.
 - When the previous strip's stream reached column 2,048 before its last PE's
   flag was seen (``e_{s-1} + P + 5 > 2048``, or no flag at all), the two
-  releases differ.
+  releases differ. A stream with ``e_{s-1} + P + 5 = 2048`` ends on its flag.
 
   - Release 1.0: PE 0 never raises its flag, and the strip streams to 2,048.
     This is safe, since it only computes dead cells, but it carries on: every
@@ -223,7 +223,8 @@ Extension start
 ~~~~~~~~~~~~~~~
 
 The extension of a seed starts in cycle ``S``, the first cycle in which the
-sequencer is idle, the bank that holds the next seed is fully loaded, the
+sequencer is idle, the bank that holds the next seed is fully loaded (from
+cycle ``c + 5`` when its last beat is accepted at the end of cycle ``c``), the
 result register is empty and the core is not starting up after a reset. At
 the end of ``S`` the core latches the seed ID and both start scores and copies
 the committed parameter set into its working set.
@@ -648,11 +649,11 @@ Clocks and resets
 
 ``core_clk`` (1.25 ns) clocks everything but the register port. ``ctl_clk`` is
 ``core_clk`` divided by two outside the block, with rising edges aligned. Every
-path between the domains is timed as a single-cycle path. Levels cross from one
-domain to the other only through registers that hold for at least two core
-cycles, so no logic needs to know the ctl_clk phase. The committed parameter
-set, for example, changes only in one ctl_clk edge and is then stable for at
-least two core cycles, so the core copies a consistent set at any edge.
+path between the domains is timed as a single-cycle path. STATUS and the
+counters are read straight from core_clk registers, which can change at any
+core edge, and a read samples them at its ctl_clk edge. The committed parameter
+set changes only at a ctl_clk edge and is then stable for at least two core
+cycles, so the core copies a consistent set at any edge.
 
 Each reset is registered once next to its pin, and that copy resets its domain.
 Ready outputs are cleared from the pin a cycle ahead of the logic.
