@@ -124,8 +124,9 @@ one.
 A bank is freed when its seed's result is loaded into the result register.
 Only a record beat ever waits for a bank. While both banks are taken, the next
 record beat waits with ``seed_ready`` low, and it is accepted in the cycle
-after the load that frees a bank. On an idle result port that is one cycle
-before the result is offered. With ``res_ready`` held low the block
+after the load that frees a bank, or later if its beat buffer is not yet free.
+On an idle result port the cycle after that load is one cycle before the
+result is offered. With ``res_ready`` held low the block
 therefore takes four whole seeds (one result offered, one in the result
 register and one in each bank) and holds back the record beat of the fifth
 until a result is taken.
